@@ -1,0 +1,127 @@
+Cusimanse-OBA design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A
+second reading of the plan against the requirements added rows 13 to 17. Each row gives the failing case, its
+severity, the fix that the plan now carries, and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg; flow runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After power-up or rst_fe_n in mid-frame, the first touch at the next frame mark sends a partial sum as a finished
+       record, and the next frame is graded against that median. After rst_core_n at window entry 2,000 the bank
+       writer counts from the wrong place and mixes two frames.
+     - serious
+     - A channel's first frame after reset writes its sums without reading and sends nothing; its records carry the
+       restart flag. The detector uses a frame as reference only when it was graded completely and without gaps. A bank
+       starts only at a header and a first entry; a partial bank is discarded. The modem table has valid bits in flops.
+     - Bench runs reset_fe and reset_core; gate simulation from random and all-ones memory; the four-state simulation.
+   * - 2
+     - A window or pilot write in mid-frame switches ingest at once and the core whenever the bits arrive, so a bank
+       holds two geometries; a multi-bit field can be sampled torn; rst_reg_n alone resets the settings in use.
+     - serious
+     - Register file in clk_reg with shadow copies in clk_fe and clk_core loaded by a level handshake; ingest takes a
+       channel's settings at its frame mark; generation and frame number in every record and window header; the core
+       takes the geometry only from the header; rst_reg_n reaches only the register port.
+     - Bench runs config and reset_reg.
+   * - 3
+     - Two abutting grants of different order form one occupied run, so one burst record averages two transmitters.
+     - serious
+     - A burst also closes where the winning order changes or the pilot power or delay slope steps past a limit.
+     - Bench runs grants and workload.
+   * - 4
+     - Above half load the previous frame's median is a burst energy, so a factor that works at light load marks the
+       frame empty.
+     - serious
+     - The median stays the default reference; the rank read from the histogram is programmable, and the plan states
+       the limitation.
+     - Bench runs load30 and load70.
+   * - 5
+     - A one-sided FIFO reset rewinds one pointer only, so words are read twice or from an empty stage.
+     - serious
+     - One joint reset per FIFO, asserted by either side, released after both sides see the release; the write side
+       drops words and the read side flushes its consumer meanwhile.
+     - Bench runs reset_fe and reset_core, with both FIFOs part full at the reset.
+   * - 6
+     - res_tready low for two frames fills both banks and overflows the window FIFO in the middle of a frame.
+     - serious
+     - Ingest writes a window frame only into a bank it owns and otherwise skips the whole frame; the detector drops
+       whole occupancy records when the stream has no room.
+     - Bench run backpressure (tready low for 300 us).
+   * - 7
+     - A capture with scan_clk held low gets no pulse, and on the return the legs switch at different times and
+       chains lose shift pulses.
+     - serious
+     - scan_en changes only with scan_clk low and stopped; the scan leg is enabled from scan_en without a
+       synchronizer; only the functional leg synchronizes and counts two pulses.
+     - Pulse simulation of the three controllers (tests/pulse), with its deliberate-fault run.
+   * - 8
+     - Eight frame-store macros and six clk_fe-side macros do not fit one 300 um north row with channels that can hold
+       buffers.
+     - serious
+     - Frame store alone in the north row with 20 um channels; the clk_fe-side macros in the south-west; the east
+       column abutted; density below the row checked at scan insertion.
+     - First floorplan and placement run and the floorplan check (runs/).
+   * - 9
+     - The clk_core tree from the west edge reaches 310 to 340 ps with the controller, close to the 350 ps limit.
+     - serious
+     - Tree builder from each controller output with SLVT buffers and M5 wire RC, SLVT controller, clk_core pin in the
+       middle of the west edge.
+     - Clock tree run with the insertion and skew script per domain and corner (not run yet).
+   * - 10
+     - 1,840 SRAM inputs need thousands of hold buffers, so the cell count lands well above the estimate.
+     - serious
+     - Macro clocks hung one tree level early; SLICERS chosen from the synthesized count and the growth seen at
+       placement.
+     - First synthesis and placement run with the cell count by unit (runs/).
+   * - 11
+     - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
+     - minor
+     - Delay cells on the scan legs of the shorter trees, ahead of the switch.
+     - Skew script in shift mode over all flops (not run yet).
+   * - 12
+     - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
+     - minor
+     - Budget 680 ps a stage.
+     - Placed timing at the slow corner with scan flops in (runs/).
+   * - 13
+     - A settings change at frame N + 1 means frame N's energy is never sent, so the bank holding frame N waits for an
+       occupancy that never comes, its credit is never returned, and a second change strands the other bank.
+     - serious
+     - Records and headers carry the frame number; the restart frame sends a marker record; a bank whose frame's
+       occupancy cannot arrive, or arrives without a reference, is discarded and counted.
+     - Bench run config (two settings changes with a bank waiting).
+   * - 14
+     - Resetting clk_core or clk_fe alone with a credit toggle leaves the free-bank credits wrong: none return, or one
+       false one does.
+     - serious
+     - Per bank, a claim level from ingest and a busy level from the frame store in a four-phase handshake, both
+       reset to 0, and both FIFOs reset together, so ownership after a reset equals the banks actually held.
+     - Bench runs reset_core and reset_fe with both banks held.
+   * - 15
+     - A configuration toggle makes a single-domain reset load or skip the settings depending on how many commits came
+       before.
+     - serious
+     - Level request and acknowledge that idle low, so a clk_reg reset cannot create a load; a domain leaving reset
+       requests a reload.
+     - Bench run config (commits of both parities, then rst_core_n).
+   * - 16
+     - A stored frame is analysed with the pilot pattern of a commit that arrived after it was captured.
+     - serious
+     - Each window entry carries its pilot bit, set by ingest with the frame's own settings.
+     - Bench run config (pilot change while a bank waits).
+   * - 17
+     - The stream output budget (889 - 400 - 25 = 464 ps) cannot hold 350 ps of insertion and a slow flop's
+       clock-to-Q, and ideal clocks hide it until the tree is built.
+     - serious
+     - Stream flops on an early branch of the clk_core tree (about 290 ps), SLVT flops and buffers there, and the
+       insertion included in port timing before the tree.
+     - Clock tree run and sign-off timing in func and capture (not run yet).

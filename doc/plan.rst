@@ -1,0 +1,386 @@
+Cusimanse-OBA plan
+==================
+
+Cusimanse-OBA finds and grades upstream OFDMA bursts on up to seven 96 MHz DOCSIS 4.0 channels without MAP messages.
+It is one flat ASAP7 block of about 50,000 placed cells and 18 SRAM macros, closed at 1.125 GHz. Ingest sums pilot
+energy per minislot, the activity detector compares each minislot with the previous frame's median, and one analysis
+window per frame is stored, equalized and graded against twelve constellations. Results leave on a 64-bit AXI4-Stream.
+What is seen at the ports, registers and records is specified in Cusimanse-OBA interface; this page says how the block
+produces it, with every number that the reference model and the RTL must agree on.
+
+Data flow
+---------
+
+Front-end words arrive in clk_fe. Ingest decodes them, marks pilots, squares pilot samples and sums them per minislot
+and frame in four energy memories. When a minislot is first touched in a new frame, the finished sum leaves as an energy
+record through the energy FIFO. Ingest also copies the samples of the analysis window into the window FIFO, one frame at
+a time, when it holds a free bank.
+
+In clk_core the activity detector builds a 32-bin histogram of each channel's minislot energies, takes the median of
+the finished frame as the next frame's reference, and grades every record against it. Each graded frame becomes an
+occupancy record on the stream and an occupancy event for the frame store. The frame store writes window frames into
+one of two banks. A bank whose frame is complete and whose occupancy has arrived is analysed minislot by minislot: the
+channel estimator derives four equalizer coefficients per minislot from its pilots, the hypothesis engine slices every
+subcarrier-symbol at the twelve orders and picks the lowest order consistent with the pilot SNR, and MER and
+attribution re-slice each minislot at the winning order, close bursts, and match each burst against the modem table.
+
+Clocks and modes
+----------------
+
+============ ========== ================ ======================================================================
+Clock        Period     Uncertainty      Registers
+============ ========== ================ ======================================================================
+clk_core     888.889 ps 25 ps / 8 ps     FIFO read stages, detector, frame store, estimator, engine, MER, stream
+clk_fe       1220.7 ps  30 ps / 8 ps     Ingest, FIFO memories and write stages
+clk_reg      5 ns       100 ps / 8 ps    Register port and register file
+scan_clk     10 ns      300 ps / 8 ps    Every scan flop in shift
+============ ========== ================ ======================================================================
+
+Each functional clock enters through a clock controller at the west edge (u_clock_core, u_clock_fe, u_clock_reg). A
+controller is one mux level that selects scan_clk or the functional clock, followed by an integrated clock gate. The
+functional leg synchronizes the fall of scan_en into its own clock, switches the mux while the gate is closed, and opens
+the gate for exactly two cycles when test_capture_sel names its domain. The scan leg is enabled straight from scan_en
+and the functional leg's off state, which is safe because the tester changes scan_en only while scan_clk is low and
+stopped. Controller flops and the reset synchronizers are not scanned and are the only flops with asynchronous reset.
+
+Modes are func (test_mode 0), shift (test_mode 1, scan_en 1, scan_clk only) and capture (test_mode 1, scan_en 0). In
+capture only one domain pulses, so no path launched in one domain is captured in another. The capture constraints state
+this once, as their only cross-domain exception.
+
+Each domain has a two-stage reset synchronizer (asynchronous assertion, synchronous release) whose output is the
+synchronous reset of every other flop in the domain. In test mode it passes the reset port straight through.
+
+Crossings
+---------
+
+Every crossing goes through a two-stage synchronizer (oba_sync) or a Gray-pointer FIFO. The constraints bound each
+crossing with set_max_delay -ignore_clock_latency at the faster clock's period, with set_false_path -hold.
+
+=========================== ============= ================================================================
+Crossing                    Direction     Scheme
+=========================== ============= ================================================================
+Energy FIFO, window FIFO    fe to core    Gray pointers through an eight-entry register stage
+FIFO joint reset            both          Reset request and release handshake, synchronized both ways
+Bank ownership              both          Per bank: claim level (fe) and busy level (core), four-phase
+Configuration load          reg to fe/core Load request level and acknowledge level, data held by clk_reg
+Reload request              fe/core to reg Level, high from reset until the domain's first load
+Remote access               reg to fe/core Request level with held address and data, acknowledge level with held
+                                          read data (counters, modem table)
+=========================== ============= ================================================================
+
+Bank ownership
+~~~~~~~~~~~~~~
+
+Ingest raises claim[b] when it starts writing a window frame for bank b, and only for a bank with claim[b] = 0 and
+busy[b] = 0 as ingest sees it. The frame store sets busy[b] when it sees claim[b] (the bank is then reserved), fills
+the bank when the frame's header arrives, and frees it after analysis or discard. Ingest lowers claim[b] once it sees
+busy[b]. The frame store never lowers busy[b] while it still sees claim[b], so neither side can miss the other's edge.
+Both levels start at 0 after any reset, so ownership after a reset of either domain equals the banks actually held:
+after rst_core_n every bank is free, and after rst_fe_n ingest sees the banks that clk_core still holds. A reset of
+either domain also resets both FIFOs, which discards the bank being filled and clears ingest's claims.
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes the register file in clk_reg, then COMMIT. clk_reg raises a load request level to each domain with the
+register file held unchanged. Each domain copies it into its shadow when the synchronized request rises and answers
+with an acknowledge level; clk_reg drops the request when it sees the acknowledge, and each domain drops its
+acknowledge when it sees the request fall. Both levels idle low, so a clk_reg reset cannot create a load. A domain that
+leaves reset raises its reload request; clk_reg answers it with a load of the register file as it stands, without
+changing the generation. A load whose content equals the settings in use changes nothing.
+
+Ingest
+------
+
+Decoding
+~~~~~~~~
+
+Each word's channel, subcarrier index and marks are decoded as in Cusimanse-OBA interface, section Front-end bus. Per
+channel, ingest keeps the symbol number within the frame (0 at the frame mark), the frame number n (incremented at each
+frame mark, modulo 256), the settings in use and a touch pointer (below). A channel's settings change only at its frame
+mark, and channels interleave only at symbol marks, so ingest needs one active channel context at a time.
+
+Pilot energy
+~~~~~~~~~~~~
+
+For a pilot sample (i, q), e = (i x i + q x q) >> 6, at most 2^21. Consecutive pilots of one minislot within a symbol
+form a segment, summed by a 26-bit accumulator that adds e for a pilot and holds for any other subcarrier (the pilot
+bypass). The accumulator is one clk_fe stage and cannot be pipelined, because each sum feeds the next cycle's add. The
+segment closes when the minislot, symbol or channel changes, and at most 16 pilots give at most 2^25.
+
+Slot s = c x 240 + m (0 to 1679) holds minislot m of channel c as a 32-bit sum. Memory word s >> 1 holds slots s and
+s + 1 (even slot in bits 31:0), in macro (s >> 1) >> 8 at row (s >> 1) & 255. A sum reaches at most 36 x 2^25 < 2^31.
+
+A closed segment of minislot m updates its slot by read-modify-write. The channel's touch pointer (reset to 0 at each
+frame mark) decides which kind:
+
+- m at or above the pointer is the minislot's first touch in this frame. The old slot value is the finished sum of
+  frame n - 1, which leaves as an energy record, and the slot is written with the segment's sum alone. The pointer
+  becomes m + 1.
+- m below the pointer adds the segment's sum to the slot. A segment with no pilots changes nothing and is skipped.
+
+A first touch happens even for a segment without pilots. Because subcarriers run upward in each symbol, the pointer
+makes the first symbol of a frame sweep every minislot it reaches, and a minislot that a cut-short first symbol missed
+is swept by the first later symbol that reaches it. A minislot that no symbol of a whole frame reaches sends no record
+for that frame, and its next record covers both frames; the detector then sees a gap and marks the frame partial.
+
+Read-modify-write on one word is pipelined with forwarding, since neighbouring minislots share a word. A queue of four
+closed segments absorbs runs of very short segments; a segment that finds the queue full is dropped and counted in LOST.
+
+Restarts
+~~~~~~~~
+
+A channel restarts at its first frame mark after rst_fe_n, after being enabled, and at the frame mark where its
+changed settings take effect. The restart frame S writes its sums without reading and sends nothing. At its frame mark
+ingest sends one marker record (channel, frame S, new generation) so that clk_core knows that frame S - 1 will never be
+graded. The records of frame S, sent during frame S + 1, carry the restart flag.
+
+Energy record (energy FIFO word)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ========= =======================================================================
+Bits      Field     Meaning
+========= ========= =======================================================================
+31:0      energy    Finished sum of the minislot (0 in a marker)
+39:32     minislot  Minislot m
+42:40     channel   Channel
+50:43     frame     Frame number of the finished frame (n - 1), or S in a marker
+54:51     gen       Generation the frame was captured with
+55        restart   First frame after a restart
+56        marker    Restart marker, no energy
+57        last      m = M - 1
+58        short     The frame ended before K symbols
+63:59               0
+========= ========= =======================================================================
+
+Window capture
+~~~~~~~~~~~~~~
+
+At a frame mark of the window channel, with the window enabled, ingest takes the window settings (start minislot a,
+count w) and clamps them to the channel: w = min(w, M - a), and no capture when a >= M. The frame then gives
+Kc = min(K, 4096 / (w x W)) symbols (integer division). If a bank is free, ingest claims it, writes a header word, and
+writes the entries of minislots a to a + w - 1 of symbols 0 to Kc - 1 in arrival order, two entries per word. If no
+bank is free, the whole frame is skipped and counted in SKIPPED. The w x W entries of a symbol are a multiple of 8, so
+a word never spans two symbols, and a bank word of four entries never does either.
+
+============= ============================================================================================
+Entry bits    Meaning
+============= ============================================================================================
+13:0          i
+27:14         q
+28            First entry of the frame
+29            Pilot, by the frame's pilot settings
+31:30         0
+============= ============================================================================================
+
+The first entry of a word is in bits 31:0. The header word has bits 63 and 31 set, which no data word has:
+
+========= ======================================================
+Bits      Header field
+========= ======================================================
+2:0       channel
+10:3      start minislot a
+17:11     count w
+18        W is 16
+24:19     Kc
+39:32     frame number n
+43:40     generation
+44        bank
+63, 31    1
+========= ======================================================
+
+FIFOs
+-----
+
+Each two-clock FIFO keeps its 128 x 64 macro on the clk_fe side as a circular buffer with a bypass when empty, and
+crosses into clk_core through an eight-entry register stage with Gray pointers. The macro serves one access a cycle,
+writes first; reads move words into the register stage in the other cycles. Each FIFO has one reset, asserted by
+either domain's reset, synchronized into both clocks and released only after both sides have seen the release.
+Meanwhile the write side drops words and the read side gives a flush pulse to its consumer.
+
+The window FIFO cannot overflow, because ingest writes only into a claimed bank and the frame store always accepts
+words for it. The energy FIFO carries at most one record per 8 clk_fe cycles and the detector drains it at up to one
+record per clk_core cycle, stalling only for about 40 cycles at each channel's frame change. An energy record that
+finds the FIFO full is dropped and counted in LOST.
+
+Activity detector
+-----------------
+
+Each record's energy E is binned on a half-octave scale: v = E >> shift; bin 0 for v <= 1, otherwise with p the index
+of the most significant bit of v and h the bit below it, bin = min(2p + h, 31). Each channel has a histogram of 32
+8-bit counts.
+
+Per channel the detector keeps the open frame's number, generation and flags, the next expected minislot, the
+occupancy map of 240 bits, the threshold, and whether the previous frame is a usable reference. A record of channel c:
+
+1. If a map is open for another frame, it is sent as partial.
+2. If no map is open, one opens for the record's frame. When the previous frame is a usable reference, has the same
+   generation and the record has no restart flag, the reference R is read from the histogram and the threshold is
+   T = min((R x factor) >> 4, 2^32 - 1); otherwise the map has no reference and T = 0. The histogram is then cleared.
+3. A minislot other than the expected one marks the map partial. The expected minislot becomes m + 1.
+4. E is binned, and minislot m is occupied when the map has a reference and E > T.
+5. A record with the last flag sends the map. The frame is a usable reference when the map was not partial.
+
+A marker record sends any open map as partial, clears the histogram, drops the reference and is passed to the frame
+store as a restart event.
+
+The reference is read by rank: with N the number of records binned, target = (N x rank) >> 8, and R is the lower edge
+of the first bin whose running count exceeds target, scanning from bin 0. The lower edge of bin b is 0 for b = 0, and
+otherwise ((1 << p) | (h << (p - 1))) << shift with p = b >> 1 and h = b & 1. The rank defaults to 0x80, the median, as
+in Hardware Implementation of an Object Contour Detector Using Morphological Operators (section 3.2), and reading it from
+a histogram follows FPGA Modular Based Implementation of a Grayscale Morphological Camera (section 2.2.1). Once more than
+half the minislots carry bursts, the median is a burst energy and median-based grading misses bursts; a lower rank
+restores detection at such loads.
+
+A sent map becomes an occupancy record in a five-word staging buffer for the stream and, at the same time, an
+occupancy event for the frame store. A record that finds the staging buffer full is dropped whole and counted in
+DROPPED; the event is never dropped.
+
+Frame store
+-----------
+
+Two banks of four 256 x 128 macros each hold one window frame. Bank word x (0 to 1023) is in macro x >> 8 at row
+x & 255 and holds entries 4x to 4x + 3, entry 4x in bits 31:0. Two window FIFO words make one bank word.
+
+A bank is free, reserved, filling, waiting for occupancy, ready or in analysis. A header for bank b starts filling it
+with the header's geometry, if it is reserved; a header for a bank that isn't is dropped with its frame. The frame has
+Ne = w x W x Kc entries; its first entry must carry the first-entry bit. When Ne entries are written the bank waits for
+occupancy. A header that arrives while a bank fills, a first entry without the first-entry bit, or a FIFO flush discards
+the filling bank (PARTIAL). Data words with no filling bank are dropped.
+
+Occupancy events are matched against every reserved, filling or waiting bank of the same channel. An event for the
+bank's frame with a reference and without the partial flag gives the bank its map: bits a to a + w - 1 of the channel's
+map become the window's occupancy. An event for the bank's frame with no reference or partial, an event for a later
+frame, and a restart event for another frame doom the bank; it is discarded (ORPHANED) as soon as it stops filling. A
+bank with its map becomes ready when it is full. Ready banks are analysed oldest first, and a bank is freed once its
+last read is done.
+
+Bank analysis
+-------------
+
+Analysis walks the window's minislots r = 0 to w - 1 and processes only the occupied ones. Three stages overlap and
+share the bank's read port: the estimator works on the next occupied minislot, the hypothesis engine on the current
+one, and MER and attribution on the previous one. Minislot r's entries are at index s x N + r x W + j for symbol s and
+column j, with N = w x W, so each symbol's part is W / 4 whole bank words.
+
+Channel estimator
+~~~~~~~~~~~~~~~~~
+
+The minislot's columns form four groups of W / 4. For each group g the estimator sums the pilots' i and q (SI, SQ,
+signed 22 bits) and counts them (n, up to 144). A group with n = 0, or with SI = SQ = 0, is empty and takes the sums
+and count of the nearest non-empty group, the lower one on a tie. A minislot whose groups are all empty has no pilots
+and is not analysed.
+
+For each group:
+
+1. Normalize: with m = max(|SI|, |SQ|) and e = msb(m) - 10, a = SI >> e and b = SQ >> e (arithmetic shift; a left
+   shift by -e when e < 0), so a and b are 12-bit signed with max(|a|, |b|) in [1024, 2048].
+2. D = a x a + b x b, 24 bits unsigned.
+3. q = floor((n << 34) / D), below 2^22.
+4. cI = a x q and cQ = -b x q; t is the smallest shift for which both cI >> t and cQ >> t fit in 16-bit signed, and the
+   coefficient is (cI >> t, cQ >> t) with output shift sh = max(24 + e - t, 0).
+
+The coefficient word for group g has cI in bits 15:0, cQ in bits 31:16 and sh in bits 37:32. The estimator writes four
+words per minislot into the coefficient memory, at address 4r + g.
+
+The estimator also gives the minislot's signature and counts. With log2q8 as below:
+
+- Group power pow_g = log2q8(D) + 512 e - 2 log2q8(n), signed 16 bits, and the minislot's power
+  p = (pow_0 + pow_1 + pow_2 + pow_3) >> 2 (arithmetic).
+- Shape shape_g = clamp((pow_g - p) >> 4, -128, 127).
+- Slope, from z = (a3 + j b3)(a0 - j b0) with zr = a3 a0 + b3 b0 and zi = b3 a0 - a3 b0: if zr <= 0 the slope is 127
+  for zi >= 0 and -127 otherwise; else s = min(floor(|zi| x 128 / zr), 127) and the slope is s with the sign of zi.
+- Pilot count np (before interpolation) and data count nd = Kc x W - np.
+
+log2q8(x), for x > 0, is 256 p + LUT[f], where p is the index of the most significant bit of x and f is the four bits
+below it (zero-filled when p < 4). LUT = 0, 22, 44, 63, 82, 100, 118, 134, 150, 165, 179, 193, 207, 220, 232, 244.
+Here LUT[f] = round(256 log2(1 + f / 16)).
+
+Equalizer
+~~~~~~~~~
+
+An entry (i, q) of group g becomes pI = i cI - q cQ and pQ = i cQ + q cI, then yI = sat14(pI >> sh) and
+yQ = sat14(pQ >> sh), where sat14 clamps to [-8192, 8191]. A pilot comes out near 1024 + 0j, so y is in units of 1/1024
+of the pilot's amplitude. The hypothesis engine and MER each have an equalizer.
+
+Hypothesis engine
+~~~~~~~~~~~~~~~~~
+
+Every entry of the minislot, pilot or data, takes one slicer for twelve cycles, one order per cycle, so the engine
+handles SLICERS entries every twelve cycles. A pilot adds ((yI - 1024)^2 + yQ^2) >> 6 to the noise sum (32 bits,
+saturating). A data entry adds its error at each order k to the error sum of k (21 bits, saturating).
+
+The slicer for order k scales y to lattice units with five fraction bits, u = (yI x Sk) >> 16 and v = (yQ x Sk) >> 16,
+where Sk = round(2048 sqrt(E(k))) (E(k) from Cusimanse-OBA interface, section Constellations):
+
+==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
+k    Sk     k    Sk     k    Sk     k    Sk     k    Sk     k    Sk
+==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
+1    2048   3    5017   5    9159   7    18546  9    37204  11   74464
+2    2896   4    6476   6    13273  8    26703  10   53484  12   107007
+==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
+
+Each axis is decided on odd integers: d = 2 floor(u / 64) + 1, clamped to +-(L - 1) for that axis (BPSK's v axis
+decides 0). For a cross constellation both axes are first clamped to +-(S - 1); when both |du| and |dv| are at least
+S - 2c + 1, the axis with the smaller |u| or |v| (v on a tie) moves to +-(S - 2c - 1), keeping its sign. The errors
+eu = u - 32 du and ev = v - 32 dv are saturated to [-128, 127], and the entry's error is (eu^2 + ev^2) >> 6.
+
+At the end of the minislot the twelve error sums go into the error-sum memories as two 128-bit words at addresses 2r
+and 2r + 1 (six 21-bit sums per word, order 1 in bits 20:0 of the first word), and the decision reads them back.
+
+Decision
+~~~~~~~~
+
+With ES_k the error sums, NS the noise sum and np, nd from the estimator:
+
+- Lerr_k = log2q8(ES_k) - log2q8(nd)
+- Lnoise_k = log2q8(NS) - log2q8(np) + log2q8(16 E(k)) - 3584
+- Order k is consistent when ES_k = 0, or Lerr_k <= floor, or NS > 0 and Lerr_k <= Lnoise_k + margin.
+
+The winner is the lowest consistent order, or 0 when none is or nd = 0. 16 E(k) times the pilot noise over 2^14 is the
+noise per data symbol in the error sum's units, so the rule accepts an order whose slicing error is within the margin
+(reset 2 octaves, 6 dB) of what the pilots' noise explains.
+
+Bursts, MER and attribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A minislot is analysed when it is occupied and has pilots. Walking r upward, an open burst closes before minislot r
+when r is not analysed, its order differs from the burst's, |p(r) - p(r - 1)| exceeds the power step limit, or
+|slope(r) - slope(r - 1)| exceeds the slope step limit, comparing with the burst's previous minislot. An analysed
+minislot with no open burst opens one. The burst closes at the end of the window too.
+
+MER re-reads each analysed minislot at one entry per cycle, equalizes it again and slices every data entry at the
+burst's order with the slicer above, adding the errors into EN. At the close, with nd the burst's data count and k its
+order: MER is 0 for k = 0, 0x7FFF when EN = 0, and otherwise
+mer = clamp(((log2q8(nd x 16 E(k)) - log2q8(EN)) x 771) >> 8, 0, 0x7FFE), which is 10 log10 of the ratio in dB with 8
+fraction bits.
+
+Attribution takes the signature of the burst's first minislot and scans the 64 modem entries once. For each valid
+entry, dist = (|p - P| >> 4) + |slope - Q| + sum over g of |shape_g - SH_g|, saturating at 65535. The nearest entry wins
+(lowest index on a tie) and matches when dist <= the match limit. A modem write waits until a scan ends.
+
+Records leave in the order burst records, then the window record. Records from analysis wait for stream room;
+occupancy records don't (see Activity detector).
+
+Throughput and timing budgets
+-----------------------------
+
+The front end runs 717 M subcarriers/s into 819.2 MHz, 87.5% of cycles. A window frame fills at most one window FIFO
+word every two clk_fe cycles, so the FIFO memory has at least half its cycles for reads.
+
+At four slicers the engine takes 3 cycles per entry, 12,288 cycles (10.9 us) for a full 4,096-entry bank, well inside
+the shortest frame (six symbols of 2,048 + 96 samples at 102.4 MHz, 125.6 us). The estimator for the first minislot
+and MER for the last one add fill and drain, and the limit on bank cycles times slicers is 53,000, 8% over 12 cycles an
+entry per slicer. The workload run of the testbench measures bank cycles from the occupancy record of the bank's frame
+to the bank's window record, both at the pins.
+
+At the slow corner a clk_core stage has about 680 ps for logic and wire, after 25 ps of uncertainty, 5% derate, an RVT
+scan flop's clock-to-Q (up to 115 ps) and setup. So a stage holds at most one 8 x 8 multiplier or one 24-bit add, and a
+16-bit multiply takes two or three stages. An SRAM output (218 ps, 240 ps with the 10% derate of a typical-only view)
+goes straight into a flop. The bank read path is macro to flop, four-macro bank mux to flop, then a flop beside each
+slicer group. In clk_fe the 26-bit accumulate with its bypass mux must fit one 1220 ps stage.
+
+Stream outputs come from flops at their pins, and res_tready goes straight into a skid buffer, because a 400 ps budget
+in an 889 ps period leaves no room for logic. The output budget leaves 889 - 400 - 25 = 464 ps from the clock port to
+valid data, which must hold the insertion delay and the flop's clock-to-Q, so the stream flops take an early branch of
+the clk_core tree (at most about 290 ps of insertion) and SLVT flops and buffers.
