@@ -67,6 +67,11 @@ A frame mark that arrives before the frame's K symbols have passed ends the fram
 sent as usual with the short flag set, and its window capture is incomplete, so its bank is discarded. Symbols past the
 K-th of a frame are ignored until the next frame mark.
 
+Frame numbers count every frame mark of a channel, enabled or not, from 0 at reset, so the first frame after a reset
+is frame 1. A frame mark also starts a symbol. A symbol mark of any channel 0 to 6 ends the open symbol. A word without
+a mark whose channel differs from the open symbol's is ignored, as is every word of channel 7. A frame is short when
+fewer than K symbols, counting the frame mark's, arrived before the next frame mark.
+
 Channel geometry
 ~~~~~~~~~~~~~~~~
 
@@ -164,8 +169,10 @@ Register port
 All signals are synchronous to clk_reg. The requester raises reg_req with reg_we, reg_addr and reg_wdata and holds all
 four unchanged until the block answers with reg_ack high for exactly one cycle. For a read, reg_rdata is valid in that
 cycle and is 0 otherwise. The request ends with the acknowledge: reg_req high in the next cycle starts a new request.
-Registers in clk_reg answer in 2 cycles. Counters and the modem table live in other clock domains and answer in about
-20 clk_reg cycles. A configuration write during a configuration load waits until the load ends.
+Registers in clk_reg answer in 2 cycles: reg_ack comes in the second cycle after reg_req rises. Counters and the modem
+table live in other clock domains and answer in about 10 clk_reg cycles. A write to WINDOW to PILOTS waits while a
+configuration load (a COMMIT or a domain's reload) is in progress; MODEM_LO writes never wait. For 2 clk_reg cycles
+after rst_reg_n no load or remote access starts.
 
 Addresses are word addresses. Reads of unused addresses return 0 and writes to them are ignored; both are acknowledged.
 Writes to read-only registers are ignored.
@@ -202,11 +209,13 @@ Address                 Name      Access Description
 0x0180                  MODEM_CLR WO     Any write marks every modem entry invalid
 ======================= ========= ====== ==========================================================================
 
-Counters are 32 bits, wrap, and are cleared only by their domain's reset. A read of a counter returns a value that the
-counter held during the request.
+Counters are 32 bits, wrap, and are cleared only by their domain's reset. A read of a counter returns the value that
+the counter held when its domain saw the request. COMMIT and MODEM_CLR read 0. STATUS bit 4 is 1 while a load request
+is high, and bits 5 and 6 are 0 while that domain asks for a reload.
 
 Modem entries hold a signature: [15:0] pilot power (as in the burst record), [23:16] slope, [55:24] shape (group 0 in
-bits 31:24), [63:56] unused. MODEM_LO is held in clk_reg until the matching MODEM_HI write, which stores both halves.
+bits 31:24), [63:56] unused. MODEM_LO is one holding register in clk_reg, reset by rst_reg_n and kept after use; a write to MODEM_HI of any entry
+stores the holding register and the written word as the whole entry.
 A read of MODEM_LO or MODEM_HI returns the stored entry, whether valid or not. A modem write and an attribution search
 meet on the same memory: the write waits until the search of the current burst ends, so a search sees the table either
 before or after the write, never part of it.
@@ -223,6 +232,14 @@ channel's new settings from that channel's next frame mark. A channel whose geom
 there: its first frame under the new settings writes its sums and sends nothing, and its next frame's records carry the
 restart flag, so that frame has no reference. The window settings take effect at the next frame mark of the channel
 they name.
+
+A channel restarts when a load changes any bit of its GEOMETRY or PILOTS register and the channel is enabled; a new
+generation alone does not restart it. A frame mark that disables a channel sends no marker, and the records of the
+frame before it are never sent. Records carry the generation of the frame they grade.
+
+A window count above 64 acts as 64. A count of 0, a disabled window channel or a start at or beyond M captures nothing
+and is not counted as skipped. Restart frames are captured. SKIPPED also counts window frames that start while the
+window FIFO is being reset.
 
 Resets
 ------
@@ -246,8 +263,9 @@ rst_core_n  The detector, frame store, analysis and stream reset. Both FIFOs are
             has no reference for any channel until it has graded one complete frame of it.
 =========== ======================================================================================================
 
-A counter read or modem access that a reset of clk_fe or clk_core interrupts is answered with 0 data once the domain
-leaves reset.
+A counter read or modem access that a reset of clk_fe or clk_core interrupts, or that starts within about 2 cycles of
+that reset's release, is answered with 0 data and not performed. A modem access whose request a reset of clk_reg drops
+completes in clk_core but is never acknowledged.
 
 Test protocol
 -------------
@@ -258,7 +276,13 @@ least 20 ns before the next shift edge. When scan_en falls, each controller swit
 with its gate closed. The controller that test_capture_sel names then passes exactly two functional clock pulses
 (launch and capture) and closes its gate again; the others pass none. test_capture_sel is held from the last shift edge
 until scan_en rises again. Shifting resumes after scan_en rises. In test mode each reset synchronizer passes its reset
-port straight through, so the tester holds resets inactive while shifting.
+port straight through, so the tester controls the domain resets as data.
+
+The functional clocks must run in test mode. The two capture pulses come at the fifth and sixth functional clock edges
+after scan_en falls (at most the eighth with synchronizer metastability), so scan_en stays low for at least 50 ns.
+test_capture_sel is sampled once during that time and must be stable from before scan_en falls until it rises. A
+capture, once started, always completes both pulses. The controllers' own flops are reset by the reset ports only in
+functional operation; in test mode each shift brings them back to their armed state.
 
 Constellations
 --------------

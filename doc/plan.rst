@@ -125,7 +125,11 @@ is swept by the first later symbol that reaches it. A minislot that no symbol of
 for that frame, and its next record covers both frames; the detector then sees a gap and marks the frame partial.
 
 Read-modify-write on one word is pipelined with forwarding, since neighbouring minislots share a word. A queue of four
-closed segments absorbs runs of very short segments; a segment that finds the queue full is dropped and counted in LOST.
+closed segments absorbs runs of very short segments. It takes up to two items a cycle (a closed segment, then a
+marker); an item that finds it full is dropped and counted in LOST. Words outside the channel's minislots neither open
+nor close a segment. A minislot that no symbol of a restart frame reaches is not written in that frame, so its next
+record carries stale memory contents (flagged restart, so never graded, but binned into that frame's histogram).
+Records dropped while the energy FIFO is being reset are not counted.
 
 Restarts
 ~~~~~~~~
@@ -160,7 +164,10 @@ At a frame mark of the window channel, with the window enabled, ingest takes the
 count w) and clamps them to the channel: w = min(w, M - a), and no capture when a >= M. The frame then gives
 Kc = min(K, 4096 / (w x W)) symbols (integer division). If a bank is free, ingest claims it, writes a header word, and
 writes the entries of minislots a to a + w - 1 of symbols 0 to Kc - 1 in arrival order, two entries per word. If no
-bank is free, the whole frame is skipped and counted in SKIPPED. The w x W entries of a symbol are a multiple of 8, so
+bank is free, the whole frame is skipped and counted in SKIPPED. Ingest claims the lowest free bank and counts each
+header in CAPTURED. The first entry written carries the first-entry bit, and entries are packed in arrival order, with
+no padding after a cut-short symbol. The capture ends at the channel's next frame mark; an unpaired last entry is
+dropped. The w x W entries of a symbol are a multiple of 8, so
 a word never spans two symbols, and a bank word of four entries never does either.
 
 ============= ============================================================================================
@@ -199,8 +206,8 @@ either domain's reset, synchronized into both clocks and released only after bot
 Meanwhile the write side drops words and the read side gives a flush pulse to its consumer.
 
 The window FIFO cannot overflow, because ingest writes only into a claimed bank and the frame store always accepts
-words for it. The energy FIFO carries at most one record per 8 clk_fe cycles and the detector drains it at up to one
-record per clk_core cycle, stalling only for about 40 cycles at each channel's frame change. An energy record that
+words for it. The energy FIFO carries at most one record per 8 clk_fe cycles (11 clk_core cycles), and the detector takes
+one record every 5 cycles, plus one for a last record and about 36 when a map opens with a usable reference. An energy record that
 finds the FIFO full is dropped and counted in LOST.
 
 Activity detector
@@ -232,9 +239,14 @@ a histogram follows FPGA Modular Based Implementation of a Grayscale Morphologic
 half the minislots carry bursts, the median is a burst energy and median-based grading misses bursts; a lower rank
 restores detection at such loads.
 
+Factor, rank and shift are taken when a map opens (the shift again when a record is binned), and M when the map is sent.
+Bins 0 and 1 give R = 0. A FIFO flush marks every open map partial. Records of channel 7 are dropped, and a minislot of
+240 or above sets no map bit.
+
 A sent map becomes an occupancy record in a five-word staging buffer for the stream and, at the same time, an
-occupancy event for the frame store. A record that finds the staging buffer full is dropped whole and counted in
-DROPPED; the event is never dropped.
+occupancy event for the frame store. The staging buffer takes a record when it is empty or its last word leaves in that cycle; otherwise the
+record is dropped whole and counted in DROPPED. The event is never dropped. The stream alternates between the
+detector's records and analysis records, record by record, and takes the other source when one has nothing.
 
 Frame store
 -----------
@@ -248,12 +260,20 @@ Ne = w x W x Kc entries; its first entry must carry the first-entry bit. When Ne
 occupancy. A header that arrives while a bank fills, a first entry without the first-entry bit, or a FIFO flush discards
 the filling bank (PARTIAL). Data words with no filling bank are dropped.
 
-Occupancy events are matched against every reserved, filling or waiting bank of the same channel. An event for the
+A header also starts a bank that is free, because the header can overtake its claim through the FIFO's bypass. A
+reserved bank whose header never arrived is freed at a FIFO flush without being counted. No bank is reserved while the
+FIFO is being reset.
+
+Occupancy events are matched on channel and frame against every filling or waiting bank (one that has its header);
+the generation is not compared. An event for the
 bank's frame with a reference and without the partial flag gives the bank its map: bits a to a + w - 1 of the channel's
 map become the window's occupancy. An event for the bank's frame with no reference or partial, an event for a later
 frame, and a restart event for another frame doom the bank; it is discarded (ORPHANED) as soon as it stops filling. A
-bank with its map becomes ready when it is full. Ready banks are analysed oldest first, and a bank is freed once its
-last read is done.
+later frame is one whose 8-bit difference from the bank's frame is 1 to 127; events for earlier frames are ignored. A
+doomed bank that is discarded as partial counts in PARTIAL only, and a doom wins over a map received earlier. A bank
+with its map becomes ready when it is full. Ready banks are analysed oldest first (by header arrival), a ready bank
+stays presented until its analysis ends, and a bank is freed once its last read is done. The next bank starts after the
+window record of the previous one.
 
 Bank analysis
 -------------
@@ -282,6 +302,9 @@ For each group:
 
 The coefficient word for group g has cI in bits 15:0, cQ in bits 31:16 and sh in bits 37:32. The estimator writes four
 words per minislot into the coefficient memory, at address 4r + g.
+
+The estimator reads group by group: for W = 16 all symbols of group 0, then group 1 and so on; for W = 8 groups 0 and 1
+together, then 2 and 3. A minislot without pilots gets no coefficient writes, and its signature is 0.
 
 The estimator also gives the minislot's signature and counts. With log2q8 as below:
 
@@ -355,7 +378,14 @@ order: MER is 0 for k = 0, 0x7FFF when EN = 0, and otherwise
 mer = clamp(((log2q8(nd x 16 E(k)) - log2q8(EN)) x 771) >> 8, 0, 0x7FFE), which is 10 log10 of the ratio in dB with 8
 fraction bits.
 
-Attribution takes the signature of the burst's first minislot and scans the 64 modem entries once. For each valid
+No sum can saturate in practice: error sums peak at 294,912 (21 bits), the noise sum stays below 2^31, EN (22 bits)
+below 2^22, and the attribution distance below 5,400. A burst's nd is the sum of its minislots' nd. The margin, floor,
+step limits and match limit are taken at the start of each bank, and ANALYSED and BURSTS count when a record's last
+word leaves. The error-sum words keep bits 127:126 at 0.
+
+Attribution takes the signature of the burst's first minislot and scans the 64 modem entries once, starting when the
+burst opens; the burst's record waits for the scan. A modem access that waits goes before the next scan, and a clear
+changes only the valid bits. For each valid
 entry, dist = (|p - P| >> 4) + |slope - Q| + sum over g of |shape_g - SH_g|, saturating at 65535. The nearest entry wins
 (lowest index on a tie) and matches when dist <= the match limit. A modem write waits until a scan ends.
 

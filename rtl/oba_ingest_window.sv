@@ -1,0 +1,210 @@
+// Window capture and bank claims.
+// At a frame mark of the window channel the settings are clamped to the channel and a free bank is claimed, or the
+// frame is skipped and counted. The claim rises two stages ahead of the header word so that clk_core sees it first.
+// The header is followed by the entries of minislots a to a + w - 1 of symbols 0 to Kc - 1, two to a word.
+module oba_ingest_window
+  import oba_pkg::*;
+  import oba_ingest_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  frame_event_t  frame_event,
+  input  located_word_t located,
+  input  logic [1:0]    bank_busy,
+  input  logic          window_flush,
+  output logic          window_write,
+  output logic [63:0]   window_data,
+  output logic [1:0]    bank_claim,
+  output logic [31:0]   skipped_count,
+  output logic [31:0]   captured_count
+);
+
+  // symbols that fit a bank: floor(512 / w) for W = 8, clipped to 127; half of it for W = 16
+  function automatic logic [63:0][6:0] symbol_limits();
+    for (int count = 1; count <= 64; count++) begin
+      symbol_limits[count-1] = 7'((512 / count > 127) ? 127 : 512 / count);
+    end
+  endfunction
+
+  localparam logic [63:0][6:0] SYMBOL_LIMIT = symbol_limits();
+
+  // window request and clamping
+  logic [6:0] requested_count;
+  logic [7:0] room;
+  logic [6:0] clamped_count;
+  logic       request;
+  logic [1:0] free;
+  logic       grant;
+  logic       chosen_bank;
+
+  assign requested_count = (frame_event.window.count > 7'd64) ? 7'd64 : frame_event.window.count;
+  assign room = frame_event.minislots - frame_event.window.start;
+  assign clamped_count = ({1'b0, requested_count} > room) ? room[6:0] : requested_count;
+  assign request = frame_event.valid && frame_event.window.enable && frame_event.enable &&
+                   (frame_event.window.channel == frame_event.channel) &&
+                   (frame_event.window.start < frame_event.minislots) && (frame_event.window.count != 7'd0);
+  assign free = ~bank_claim & ~bank_busy & {2{!window_flush}};
+  assign grant = request && (free != 2'b00);
+  assign chosen_bank = !free[0];
+
+  // bank claims, lowered once clk_core shows the bank busy
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n || window_flush) begin
+        bank_claim[b] <= 1'b0;
+      end else if (grant && (chosen_bank == 1'(b))) begin
+        bank_claim[b] <= 1'b1;
+      end else if (bank_busy[b]) begin
+        bank_claim[b] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped_count <= '0;
+    end else if (request && !grant) begin
+      skipped_count <= skipped_count + 32'd1;
+    end
+  end
+
+  // clamped settings
+  logic       setup_go;
+  logic       setup_bank;
+  logic [2:0] setup_channel;
+  logic [7:0] setup_start;
+  logic [6:0] setup_count;
+  logic [5:0] setup_symbols;
+  logic       setup_wide;
+  logic [7:0] setup_frame;
+  logic [3:0] setup_generation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_go <= 1'b0;
+    end else begin
+      setup_go <= grant;
+    end
+    setup_bank <= chosen_bank;
+    setup_channel <= frame_event.channel;
+    setup_start <= frame_event.window.start;
+    setup_count <= clamped_count;
+    setup_symbols <= frame_event.symbols;
+    setup_wide <= frame_event.wide;
+    setup_frame <= frame_event.frame;
+    setup_generation <= frame_event.generation;
+  end
+
+  // symbols per frame and header
+  logic [6:0] symbol_limit;
+  logic [5:0] frame_symbols;
+
+  assign symbol_limit = SYMBOL_LIMIT[setup_count[5:0] - 6'd1] >> setup_wide;
+  assign frame_symbols = ({1'b0, setup_symbols} > symbol_limit) ? symbol_limit[5:0] : setup_symbols;
+
+  logic        header_go;
+  logic [63:0] header;
+  logic [2:0]  header_channel;
+  logic [7:0]  header_start;
+  logic [8:0]  header_end;
+  logic [5:0]  header_symbols;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_go <= 1'b0;
+    end else begin
+      header_go <= setup_go;
+    end
+    header_channel <= setup_channel;
+    header_start <= setup_start;
+    header_end <= {1'b0, setup_start} + {2'd0, setup_count};
+    header_symbols <= frame_symbols;
+    header[2:0] <= setup_channel;
+    header[10:3] <= setup_start;
+    header[17:11] <= setup_count;
+    header[18] <= setup_wide;
+    header[24:19] <= frame_symbols;
+    header[30:25] <= '0;
+    header[31] <= 1'b1;
+    header[39:32] <= setup_frame;
+    header[43:40] <= setup_generation;
+    header[44] <= setup_bank;
+    header[62:45] <= '0;
+    header[63] <= 1'b1;
+  end
+
+  // capture, with the settings of a frame that starts at this word taking effect at once
+  logic       capturing;
+  logic [2:0] capture_channel;
+  logic [7:0] capture_start;
+  logic [8:0] capture_end;
+  logic [5:0] capture_symbols;
+  logic       active;
+  logic [2:0] active_channel;
+  logic [7:0] active_start;
+  logic [8:0] active_end;
+  logic [5:0] active_symbols;
+  logic       entry_valid;
+  logic [31:0] entry;
+  logic       first_pending;
+  logic       half;
+  logic [31:0] low_entry;
+  logic       frame_ends;
+
+  assign active = header_go || (capturing && !frame_ends);
+  assign active_channel = header_go ? header_channel : capture_channel;
+  assign active_start = header_go ? header_start : capture_start;
+  assign active_end = header_go ? header_end : capture_end;
+  assign active_symbols = header_go ? header_symbols : capture_symbols;
+  assign frame_ends = capturing && located.valid && located.frame_mark && (located.channel == capture_channel);
+  assign entry_valid = active && !window_flush && located.valid && located.in_range &&
+                       (located.channel == active_channel) && (located.symbol < active_symbols) &&
+                       (located.minislot >= active_start) && ({1'b0, located.minislot} < active_end);
+  assign entry = {2'b00, located.pilot, header_go || first_pending, located.q, located.i};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_flush) begin
+      capturing <= 1'b0;
+      first_pending <= 1'b0;
+      half <= 1'b0;
+    end else if (header_go) begin
+      capturing <= 1'b1;
+      first_pending <= !entry_valid;
+      half <= entry_valid;
+    end else if (frame_ends) begin
+      capturing <= 1'b0;
+      half <= 1'b0;
+    end else if (entry_valid) begin
+      first_pending <= 1'b0;
+      half <= !half;
+    end
+    if (header_go) begin
+      capture_channel <= header_channel;
+      capture_start <= header_start;
+      capture_end <= header_end;
+      capture_symbols <= header_symbols;
+    end
+    if (entry_valid) begin
+      low_entry <= entry;
+    end
+  end
+
+  // window FIFO word: a header, or a pair of entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_write <= 1'b0;
+    end else begin
+      window_write <= !window_flush && (header_go || (entry_valid && half && !header_go));
+    end
+    window_data <= header_go ? header : {entry, low_entry};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured_count <= '0;
+    end else if (header_go && !window_flush) begin
+      captured_count <= captured_count + 32'd1;
+    end
+  end
+
+endmodule
