@@ -1,8 +1,8 @@
 package oba_pkg;
 
   // sizing
-  localparam int SLICERS = 4;
-  localparam int SCAN_CHAINS = 32;
+  localparam int SLICERS = 2;
+  localparam int SCAN_CHAINS = 52;
 
   // front end
   localparam int CHANNELS = 7;

@@ -1,0 +1,42 @@
+# Verification targets: model checks, testbench, pulse simulation, sign-off function checks
+
+PYTHON ?= python3
+BENCH_DIR = build/bench
+STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS = tests/pulse/cells/AO22x1_ASAP7_75t_SL.v tests/pulse/cells/ICGx2_ASAP7_75t_SL.v \
+	$(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+CLK_CORE_NS = 0.888889
+
+.PHONY: model-test cases bench pulse pulse-fault signoff-function
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# The cases are committed; this rewrites them from the model.
+cases:
+	$(PYTHON) model/make_cases.py
+
+$(BENCH_DIR)/obj/Voba_tb: $(DESIGN_FILES) tb/oba_tb.sv $(wildcard tb/models/*.sv) design.json
+	@mkdir -p $(BENCH_DIR)/obj
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(BENCH_DIR)/obj --top-module oba_tb \
+	  $(DESIGN_FILES) tb/models/*.sv $(BENCH_CELLS) tb/oba_tb.sv > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+
+# Every run of design.json's bench; the last line of each must be BENCH PASS.
+bench: $(BENCH_DIR)/obj/Voba_tb
+	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | sed 's/^+test=\([^,]*\).*/\1/'); \
+	  $(BENCH_DIR)/obj/Voba_tb $$args +period_ns=$(CLK_CORE_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ]; then pass=$$((pass+1)); echo "bench $$name: pass"; \
+	  else fail=$$((fail+1)); echo "bench $$name: FAIL"; grep -m3 'BENCH FAIL' $(BENCH_DIR)/$$name.log; fi; \
+	done; echo "bench: $$pass passed, $$fail failed"; test $$fail = 0
+
+pulse:
+	$(MAKE) -C tests/pulse pulse
+
+pulse-fault:
+	$(MAKE) -C tests/pulse fault
+
+signoff-function:
+	signoff run signoff/oba.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
