@@ -92,7 +92,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=grants +case=grants",
+      "+test=load30 +case=load30",
+      "+test=load70 +case=load70",
+      "+test=reset_fe +case=reset_fe",
+      "+test=reset_core +case=reset_core",
+      "+test=reset_reg +case=reset_reg",
+      "+test=config +case=config",
+      "+test=config2 +case=config2",
+      "+test=backpressure +case=backpressure",
+      "+test=regs +case=regs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -339,7 +339,7 @@ where Sk = round(2048 sqrt(E(k))) (E(k) from Cusimanse-OBA interface, section Co
 ==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
 k    Sk     k    Sk     k    Sk     k    Sk     k    Sk     k    Sk
 ==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
-1    2048   3    5017   5    9159   7    18546  9    37204  11   74464
+1    2048   3    5017   5    9159   7    18545  9    37204  11   74464
 2    2896   4    6476   6    13273  8    26703  10   53484  12   107007
 ==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
 
@@ -360,7 +360,10 @@ With ES_k the error sums, NS the noise sum and np, nd from the estimator:
 - Lnoise_k = log2q8(NS) - log2q8(np) + log2q8(16 E(k)) - 3584
 - Order k is consistent when ES_k = 0, or Lerr_k <= floor, or NS > 0 and Lerr_k <= Lnoise_k + margin.
 
-The winner is the lowest consistent order, or 0 when none is or nd = 0. 16 E(k) times the pilot noise over 2^14 is the
+The winner is the lowest consistent order, or 0 when none is or nd = 0. At high SNR the per-pilot shift by 6 leaves
+the noise sum near 0, so the floor decides: with the reset floor of 0 a clean 4096-QAM minislot at about 48 dB pilot
+SNR is graded order 0 about half the time, and a floor of 384 (a mean error of 0.18 in lattice units squared) grades
+it correctly while still rejecting the next coarser order (0.5). Software sets the floor for its channels. 16 E(k) times the pilot noise over 2^14 is the
 noise per data symbol in the error sum's units, so the rule accepts an order whose slicing error is within the margin
 (reset 2 octaves, 6 dB) of what the pilots' noise explains.
 

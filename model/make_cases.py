@@ -2,11 +2,10 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
-import cmath
 import math
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -62,7 +61,8 @@ class Stimulus:
         for m, tx in plan.items():
             if m >= config.minislots:
                 continue
-            gain = tx.amplitude * (1 + tx.tilt * (columns - (width - 1) / 2)) * np.exp(1j * (tx.phase + tx.slope * columns))
+            tilt = 1 + tx.tilt * (columns - (width - 1) / 2)
+            gain = tx.amplitude * tilt * np.exp(1j * (tx.phase + tx.slope * columns))
             data = self.random.choice(self.points[tx.order], width)
             values[m * width:(m + 1) * width] = gain * np.where(pilot_columns, 1.0, data)
         return values
@@ -126,15 +126,16 @@ class Stimulus:
 
 
 class Registers:
+    """Register operations as [earliest clk_fe cycle, op, address, data]; reads get their data from the model."""
+
     def __init__(self):
         self.ops = []
-        self.cycle = 0
 
     def write(self, address, data, at=None):
-        self.ops.append([self.cycle if at is None else at, WRITE, address, data & 0xFFFFFFFF])
+        self.ops.append([at or 0, WRITE, address, data & 0xFFFFFFFF])
 
-    def read(self, address, at=None, ignore=False):
-        self.ops.append([self.cycle if at is None else at, READ_IGNORE if ignore else READ, address, 0])
+    def read(self, address, at=None):
+        self.ops.append([at or 0, READ, address, 0])
 
     def commit(self, at=None):
         self.write(model.REG_COMMIT, 0, at)
@@ -155,9 +156,9 @@ class Registers:
 
 
 class Case:
-    def __init__(self, name, seed, noise=10.0):
+    def __init__(self, name, seed, noise=10.0, start=TRAFFIC_START):
         self.name = name
-        self.stimulus = Stimulus(seed, noise)
+        self.stimulus = Stimulus(seed, noise, start)
         self.registers = Registers()
         self.controls = []
         self.model = None
@@ -173,7 +174,7 @@ class Case:
         last = self.stimulus.words[-1][0] if self.stimulus.words else 0
         ends = [last]
         for record in self.model.records:
-            ends.append(getattr(record, "end", record.time))
+            ends.append(record.end)
         for op, issue, done, result in self.model.register_log:
             ends.append(done[1])
         for t, action, arg in self.controls:
@@ -202,13 +203,14 @@ class Case:
                     kind = READ_IGNORE
                 data = expected if kind == READ else 0
             registers.append("%08x%x%03x%04x%08x" % (int(math.ceil(earliest)), kind, 0, address, data))
-        controls = ["%08x%x%07x" % (int(t), action, arg) for t, action, arg in self.controls]
+        ordered = sorted(self.controls, key=lambda c: c[0])
+        controls = ["%08x%x%07x" % (int(t), action, arg) for t, action, arg in ordered]
         streams = {}
         for kind in ("occ", "ana"):
             lines = []
             for record in self.model.expected(kind):
                 for n, word in enumerate(record.words):
-                    flags = int(record.optional) | int(n == len(record.words) - 1) << 1
+                    flags = int(record.optional) | int(n == len(record.words) - 1) << 1 | int(n in record.unchecked) << 2
                     lines.append("%x%016x" % (flags, word))
             streams[kind] = lines
         counts = [len(fe), len(registers), len(controls), len(streams["occ"]), len(streams["ana"]),
@@ -222,15 +224,33 @@ class Case:
         return counts
 
 
+def nominal_end(case):
+    """Cycle of the last expected record at six clk_core cycles an analysed entry (two slicers)."""
+    ends = [case.stimulus.words[-1][0]]
+    ends += [record.time for record in case.model.records if record.kind == "occ"]
+    for capture, occupied, start, end, analysed, bursts, optional in case.model.bank_log:
+        entries = sum(occupied) * capture.width * capture.symbols
+        ends.append(start[0] + (6 * entries + 40 * analysed + 100) * model.FE_PER_CORE)
+    return max(ends)
+
+
 def describe(case):
     m = case.model
-    lines = [f"case {case.name}: {case.end_cycle() / 819.2:.1f} us, {len(case.stimulus.words)} words"]
+    lines = [f"case {case.name}: traffic ends at {case.stimulus.words[-1][0] / 819.2:.1f} us, last record at about "
+             f"{nominal_end(case) / 819.2:.1f} us, end time {case.end_cycle() / 819.2:.1f} us"]
     for record in m.expected("occ"):
         header = record.words[0]
         occupied = sum(bin(w).count("1") for w in record.words[1:])
         lines.append(f"  occ ch{header >> 57 & 7} frame {header >> 49 & 255} gen {header >> 45 & 15} "
                      f"noref {header >> 44 & 1} partial {header >> 43 & 1} threshold {header & 0xFFFFFFFF} "
                      f"occupied {occupied}{' optional' if record.optional else ''}")
+    expectations = m.register_expectations()
+    reads = []
+    for (earliest, kind, address, data), expected in zip(case.registers.ops, expectations):
+        if kind != WRITE:
+            reads.append(f"{address:04x}=" + ("?" if expected is None else f"{expected:x}"))
+    if reads:
+        lines.append("  reads " + " ".join(reads))
     for record in m.expected("ana"):
         header = record.words[0]
         kind = header >> 60
@@ -245,8 +265,7 @@ def describe(case):
     return "\n".join(lines)
 
 
-
-def setup(case, channels, window, detect=None, decide=None, burst_limits=None, match=None, commit=True):
+def setup(case, channels, window, detect=None, decide=None, burst_limits=None, match=None):
     registers = case.registers
     for c, config in channels.items():
         registers.channel(c, config)
@@ -259,8 +278,7 @@ def setup(case, channels, window, detect=None, decide=None, burst_limits=None, m
         registers.write(model.REG_BURST, burst_limits[0] | burst_limits[1] << 16)
     if match is not None:
         registers.write(model.REG_MATCH, match)
-    if commit:
-        registers.commit()
+    registers.commit()
 
 
 def placeholder_modems(case, slots, at=None):
@@ -313,7 +331,8 @@ def workload():
     lengths = [6, 6, 6, 6] + [5] * 8
     phases = np.random.default_rng(11).uniform(-math.pi, math.pi, 12)
     for n, order in enumerate(WORKLOAD_ORDERS):
-        burst(plan, start, lengths[n], order, WORKLOAD_AMPLITUDE[order], phases[n], WORKLOAD_SLOPE[order])
+        tilt = 0.04 * (n % 3 - 1) if order <= 4 else 0.0
+        burst(plan, start, lengths[n], order, WORKLOAD_AMPLITUDE[order], phases[n], WORKLOAD_SLOPE[order], tilt)
         start += lengths[n]
     burst(plan, 150, 20, 2, 2000, phase=1.0, slope=0.02)
     stimulus = case.stimulus
@@ -336,17 +355,19 @@ def grants():
     wide = ChannelConfig(enable=1, first=200, wide=0, minislots=200, symbols=6, pilot_mask=0x55, pilot_period=1)
     narrow = ChannelConfig(enable=1, first=1000, wide=1, minislots=20, symbols=6, pilot_mask=0x1111,
                            pilot_period=1)
-    setup(case, {0: wide, 3: narrow}, WindowConfig(enable=1, channel=0, start=64, count=64))
+    setup(case, {0: wide, 3: narrow}, WindowConfig(enable=1, channel=0, start=64, count=64), burst_limits=(200, 20),
+          match=8)
     modems = placeholder_modems(case, (12, 40, 41))
     plan = {}
-    burst(plan, 64, 3, 2, 1800, phase=0.3, slope=0.04)
-    burst(plan, 67, 3, 2, 1800, phase=0.3, slope=-0.04)
+    burst(plan, 64, 3, 2, 1800, phase=0.3, slope=0.04, tilt=0.05)
+    burst(plan, 67, 3, 2, 1800, phase=0.3, slope=-0.04, tilt=-0.05)
     burst(plan, 70, 20, 8, 2000, phase=-1.2, slope=0.004)
     burst(plan, 90, 20, 10, 2900, phase=2.2, slope=-0.001)
     burst(plan, 110, 8, 6, 1500, phase=0.7, slope=0.01)
     burst(plan, 118, 8, 6, 2500, phase=0.7, slope=0.01)
     burst(plan, 10, 10, 1, 1600, phase=0.0)
     narrow_plan = burst({}, 5, 5, 2, 1700, phase=0.5)
+    case.controls.append((0, TREADY_RANDOM, 192))
     case.stimulus.frames({0: wide, 3: narrow}, 2, {0: plan, 3: narrow_plan})
     case.stimulus.frames({0: wide, 3: narrow}, 1, {0: plan, 3: narrow_plan}, last_symbols=1)
     case.stimulus.close(0, wide)
@@ -364,20 +385,22 @@ LOAD_WINDOW = WindowConfig(enable=1, channel=0, start=0, count=16)
 
 
 def load_plan(fraction, seed):
-    """Bursts of two to six minislots over the band until the fraction is occupied."""
+    """Bursts of two to six minislots spread over the band until the fraction is occupied."""
     random = np.random.default_rng(seed)
     plan = {}
-    target = int(fraction * LOAD_CHANNEL.minislots)
     burst(plan, 2, 3, 4, 2000, phase=0.4)
     burst(plan, 8, 4, 2, 1700, phase=-0.6, slope=0.03)
-    while len(plan) < target:
-        length = int(random.integers(2, 7))
-        first = int(random.integers(16, LOAD_CHANNEL.minislots - length + 1))
-        if any(m in plan for m in range(first - 1, first + length + 1)):
-            continue
-        length = min(length, target - len(plan))
-        burst(plan, first, length, int(random.choice([2, 4, 6])), float(random.uniform(1600, 2400)),
+    first, size = 16, LOAD_CHANNEL.minislots - 16
+    busy = int(fraction * LOAD_CHANNEL.minislots) - len(plan)
+    lengths = []
+    while sum(lengths) < busy:
+        lengths.append(min(int(random.integers(2, 7)), busy - sum(lengths)))
+    gaps = random.multinomial(size - busy, [1 / (len(lengths) + 1)] * (len(lengths) + 1))
+    m = first + int(gaps[0])
+    for length, gap in zip(lengths, gaps[1:]):
+        burst(plan, m, length, int(random.choice([2, 4, 6])), float(random.uniform(1600, 2400)),
               phase=float(random.uniform(-3, 3)))
+        m += length + int(gap)
     return plan
 
 
@@ -408,7 +431,325 @@ def load70():
     return case
 
 
-BUILDERS = {"workload": workload, "grants": grants, "load30": load30, "load70": load70}
+# resets of one domain in mid-traffic
+def offset_of(config, minislot, below=2):
+    """Cycles from a symbol's first word to the first word of a minislot."""
+    return below + minislot * config.width
+
+
+def reset_fe():
+    case = Case("reset_fe", seed=5, noise=10.0)
+    main = ChannelConfig(enable=1, first=40, wide=0, minislots=64, symbols=6, pilot_mask=0x55, pilot_period=1)
+    side = ChannelConfig(enable=1, first=2000, wide=1, minislots=8, symbols=6, pilot_mask=0x0101, pilot_period=1)
+    window = WindowConfig(enable=1, channel=0, start=8, count=16)
+    setup(case, {0: main, 4: side}, window, match=16)
+    modems = placeholder_modems(case, (1, 2))
+    plan = {}
+    burst(plan, 9, 3, 4, 2000, phase=0.2, slope=0.02)
+    burst(plan, 14, 3, 6, 2400, phase=-1.0)
+    burst(plan, 30, 10, 2, 1800, phase=1.5)
+    side_plan = burst({}, 2, 3, 1, 1500)
+    stimulus = case.stimulus
+    stimulus.frames({0: main, 4: side}, 6, {0: plan, 4: side_plan})
+    stimulus.frames({0: main, 4: side}, 1, {0: plan, 4: side_plan}, last_symbols=1)
+    stimulus.close(0, main)
+
+    # rst_fe_n inside the window of frame 4's first symbol, while both FIFOs carry words
+    reset_time = stimulus.starts[(0, 4, 0)] + offset_of(main, window.start + 8)
+    case.controls.append((reset_time, RESET_FE, 40))
+    for address in (model.REG_CAPTURED, model.REG_SKIPPED, model.REG_LOST, model.REG_PARTIAL, model.REG_ORPHANED):
+        case.registers.read(address, at=stimulus.starts[(0, 7, 0)] + 1500)
+
+    def chooser(log):
+        return [signature_of(log[0], 0, 1), signature_of(log[-1], 16, -1)]
+
+    return fill_modems(case, modems, chooser)
+
+
+RESET_CHANNEL = ChannelConfig(enable=1, first=100, wide=0, minislots=160, symbols=6, pilot_mask=0x55, pilot_period=1)
+
+
+def reset_core():
+    case = Case("reset_core", seed=6, noise=10.0)
+    window = WindowConfig(enable=1, channel=0, start=0, count=64)
+    setup(case, {0: RESET_CHANNEL}, window, detect=(0x50, 0x80, 0), match=16)
+    modems = placeholder_modems(case, (20, 21))
+    plan = {}
+    burst(plan, 20, 3, 8, 2400, phase=0.9)
+    burst(plan, 40, 3, 3, 1700, phase=-0.4, slope=0.03)
+    burst(plan, 100, 30, 2, 1800, phase=2.0)
+    stimulus = case.stimulus
+    stimulus.frames({0: RESET_CHANNEL}, 4, {0: plan})
+    stimulus.frames({0: RESET_CHANNEL}, 1, {0: plan}, last_symbols=1)
+    stimulus.close(0, RESET_CHANNEL)
+
+    # rst_core_n at window entry 2,000 of frame 3 (symbol 3, entry 464 of that symbol)
+    reset_time = stimulus.starts[(0, 3, 3)] + 2 + 2000 - 3 * window.count * RESET_CHANNEL.width
+    case.controls.append((reset_time, RESET_CORE, 30))
+
+    # the modem table's valid bits are clk_core flops, so the entries are written again after the reset
+    again = placeholder_modems(case, (20, 21), at=reset_time + 600)
+    for address in (model.REG_ANALYSED, model.REG_BURSTS, model.REG_PARTIAL, model.REG_ORPHANED):
+        case.registers.read(address, at=reset_time + 2000)
+    case.registers.read(model.REG_DETECT, at=reset_time + 2000)
+
+    def chooser(log):
+        entries = [signature_of(log[0], 0, 1), signature_of(log[1], 16, 0)]
+        return entries + entries
+
+    return fill_modems(case, modems + again, chooser)
+
+
+def reset_reg():
+    case = Case("reset_reg", seed=7, noise=10.0)
+    config = ChannelConfig(enable=1, first=100, wide=0, minislots=100, symbols=6, pilot_mask=0x55, pilot_period=1)
+    window = WindowConfig(enable=1, channel=0, start=16, count=32)
+    setup(case, {0: config}, window, detect=(0x48, 0x80, 0), match=20)
+    modems = placeholder_modems(case, (5, 6))
+    plan = {}
+    burst(plan, 18, 4, 5, 2100, phase=0.1, slope=-0.01)
+    burst(plan, 30, 4, 7, 2300, phase=1.1)
+    burst(plan, 60, 12, 2, 1800, phase=-2.0)
+    stimulus = case.stimulus
+    stimulus.frames({0: config}, 3, {0: plan})
+    stimulus.frames({0: config}, 1, {0: plan}, last_symbols=1)
+    stimulus.close(0, config)
+
+    # a register written but not committed, then rst_reg_n alone in mid-frame 2
+    registers = case.registers
+    registers.write(model.REG_DETECT, 0x00027F30, at=stimulus.starts[(0, 2, 0)])
+    registers.read(model.REG_DETECT, at=stimulus.starts[(0, 2, 0)])
+    reset_time = stimulus.starts[(0, 2, 3)]
+    case.controls.append((reset_time, RESET_REG, 10))
+    case.controls.append((reset_time, ACCESS_AFTER_RESET, 0))
+    registers.read(model.REG_DETECT, at=reset_time)
+    registers.read(model.REG_WINDOW, at=reset_time + 200)
+    registers.read(model.REG_GEOMETRY, at=reset_time + 200)
+    registers.read(model.REG_ID, at=reset_time + 200)
+    registers.read(model.REG_STATUS, at=reset_time + 1000)
+    registers.read(model.REG_CAPTURED, at=reset_time + 1000)
+
+    def chooser(log):
+        return [signature_of(log[0], 0, 1), signature_of(log[1], -16, 0)]
+
+    return fill_modems(case, modems, chooser)
+
+
+# configuration changes in mid-frame
+CONFIG_CHANNEL = ChannelConfig(enable=1, first=300, wide=1, minislots=48, symbols=6, pilot_mask=0x1111,
+                               pilot_period=1, pilot_phase=0)
+CONFIG_PILOTS_2 = replace(CONFIG_CHANNEL, pilot_mask=0x0505, pilot_period=2, pilot_phase=0)
+CONFIG_PILOTS_3 = replace(CONFIG_CHANNEL, pilot_mask=0x8421, pilot_period=3, pilot_phase=1)
+
+
+def config_case():
+    case = Case("config", seed=8, noise=10.0)
+    first_window = WindowConfig(enable=1, channel=0, start=8, count=16)
+    second_window = WindowConfig(enable=1, channel=0, start=20, count=12)
+    setup(case, {0: CONFIG_CHANNEL}, first_window, match=16)
+    modems = placeholder_modems(case, (8, 9, 30))
+    plan = {}
+    burst(plan, 10, 2, 4, 2200, phase=0.3)
+    burst(plan, 22, 2, 6, 2500, phase=-0.8, slope=0.01)
+    burst(plan, 30, 1, 2, 1900, phase=1.9, slope=0.02)
+    burst(plan, 40, 6, 2, 1800, phase=0.0)
+
+    def pilots(c, frame):
+        return CONFIG_CHANNEL if frame <= 3 else CONFIG_PILOTS_2 if frame == 4 else CONFIG_PILOTS_3
+
+    stimulus = case.stimulus
+    stimulus.frames({0: CONFIG_CHANNEL}, 6, {0: plan}, pilots)
+    stimulus.frames({0: CONFIG_CHANNEL}, 1, {0: plan}, pilots, last_symbols=1)
+    stimulus.close(0, CONFIG_CHANNEL)
+
+    # pilots and window change in frame 3 while frame 2's bank is analysed; pilots again in frame 4
+    registers = case.registers
+    first_change = stimulus.starts[(0, 3, 1)]
+    registers.channel(0, CONFIG_PILOTS_2, at=first_change)
+    registers.window(second_window, at=first_change)
+    registers.commit(at=first_change)
+    second_change = stimulus.starts[(0, 4, 1)]
+    registers.channel(0, CONFIG_PILOTS_3, at=second_change)
+    registers.commit(at=second_change)
+    for address in (model.REG_CAPTURED, model.REG_SKIPPED, model.REG_ORPHANED, model.REG_PARTIAL):
+        registers.read(address, at=stimulus.starts[(0, 7, 0)] + 1500)
+    registers.read(model.REG_STATUS, at=stimulus.starts[(0, 7, 0)] + 1500)
+
+    def chooser(log):
+        return [signature_of(log[0], 0, 1), signature_of(log[1], 0, -1), signature_of(log[-1], 16, 0)]
+
+    return fill_modems(case, modems, chooser)
+
+
+def config2():
+    case = Case("config2", seed=9, noise=10.0)
+    config = ChannelConfig(enable=1, first=10, wide=0, minislots=96, symbols=6, pilot_mask=0x33, pilot_period=2,
+                           pilot_phase=1)
+    first_window = WindowConfig(enable=1, channel=0, start=4, count=24)
+    second_window = WindowConfig(enable=1, channel=0, start=60, count=30)
+    setup(case, {0: config}, first_window, match=16)
+
+    # commits of both parities before traffic, the second with new detector settings
+    case.registers.detect(0x30, 0x90, 1)
+    case.registers.commit()
+    plan = {}
+    burst(plan, 6, 3, 5, 2200, phase=0.6, slope=-0.02)
+    burst(plan, 12, 3, 3, 1900, phase=-0.4)
+    burst(plan, 64, 4, 7, 2600, phase=1.3)
+    burst(plan, 80, 4, 1, 1500, phase=0.2, slope=0.05)
+    stimulus = case.stimulus
+    stimulus.frames({0: config}, 5, {0: plan})
+    stimulus.frames({0: config}, 1, {0: plan}, last_symbols=1)
+    stimulus.close(0, config)
+
+    # rst_core_n alone in frame 1: the core reloads the register file
+    reset_time = stimulus.starts[(0, 1, 3)]
+    case.controls.append((reset_time, RESET_CORE, 20))
+
+    # a configuration write that meets the reload; it writes the value in use, so either order gives the same
+    case.registers.detect(0x30, 0x90, 1, at=reset_time + 16)
+    case.registers.read(model.REG_DETECT, at=reset_time + 16)
+    modems = placeholder_modems(case, (0, 63), at=reset_time + 500)
+    case.registers.read(model.REG_STATUS, at=reset_time + 2000)
+
+    # a window-only change in frame 3 applies at frame 4, which has no reference
+    change = stimulus.starts[(0, 3, 1)]
+    case.registers.window(second_window, at=change)
+    case.registers.commit(at=change)
+    case.registers.read(model.REG_STATUS, at=change + 1500)
+    case.registers.read(model.REG_WINDOW, at=change + 1500)
+
+    def chooser(log):
+        return [signature_of(log[0], 0, 0), signature_of(log[-1], 0, 1)]
+
+    return fill_modems(case, modems, chooser)
+
+
+# tready low for 300 us of six-symbol frames
+def backpressure():
+    case = Case("backpressure", seed=10, noise=10.0)
+    config = ChannelConfig(enable=1, first=0, wide=0, minislots=120, symbols=6, pilot_mask=0x55, pilot_period=1)
+    window = WindowConfig(enable=1, channel=0, start=100, count=16)
+    setup(case, {0: config}, window, match=16)
+    modems = placeholder_modems(case, (3, 4))
+    plan = {}
+    for n, first in enumerate((100, 103, 106, 109)):
+        burst(plan, first, 2, (2, 4, 6, 4)[n], (1800, 2100, 2400, 1600)[n], phase=0.5 * n, slope=0.01 * n)
+    burst(plan, 20, 30, 2, 1700, phase=1.0)
+    stimulus = case.stimulus
+    frame_cycles = 6 * (config.minislots * config.width + 4) * 8 / 7
+    stall = 337500
+    frames = 3 + int(math.ceil(stall * model.FE_PER_CORE / frame_cycles)) + 3
+    stimulus.frames({0: config}, frames, {0: plan})
+    stimulus.frames({0: config}, 1, {0: plan}, last_symbols=1)
+    stimulus.close(0, config)
+    stall_time = stimulus.starts[(0, 3, 5)]
+    case.controls.append((stall_time, TREADY_LOW, stall))
+    registers = case.registers
+    for address in (model.REG_SKIPPED, model.REG_CAPTURED, model.REG_DROPPED, model.REG_LOST):
+        registers.read(address, at=stall_time + stall * model.FE_PER_CORE - 2000)
+    for address in (model.REG_SKIPPED, model.REG_CAPTURED, model.REG_LOST, model.REG_PARTIAL):
+        registers.read(address, at=stimulus.starts[(0, frames + 1, 0)])
+
+    def chooser(log):
+        return [signature_of(log[0], 0, 0), signature_of(log[2], 0, 1)]
+
+    return fill_modems(case, modems, chooser)
+
+
+# register accesses that meet on one address or resource
+def regs():
+    main = ChannelConfig(enable=1, first=500, wide=0, minislots=100, symbols=6, pilot_mask=0x55, pilot_period=1)
+    idle = ChannelConfig(enable=1, first=3000, wide=0, minislots=16, symbols=6, pilot_mask=0x01, pilot_period=1)
+    window = WindowConfig(enable=1, channel=1, start=4, count=32)
+    case = Case("regs", seed=12, noise=10.0, start=7000)
+    registers = case.registers
+
+    # reset values, then every writable field, read-only and unused addresses
+    registers.read(model.REG_ID)
+    config_addresses = [model.REG_WINDOW, model.REG_DETECT, model.REG_DECIDE, model.REG_BURST, model.REG_MATCH]
+    for c in range(model.CHANNELS):
+        config_addresses += [model.REG_GEOMETRY + 4 * c, model.REG_PILOTS + 4 * c]
+    unused = [0x0003, 0x0009, 0x000C, 0x000F, 0x002C, 0x003F, 0x0048, 0x00FF, 0x0181, 0x1000, 0xFFFF]
+    for address in config_addresses + unused + sorted(model.COUNTERS):
+        registers.read(address)
+    registers.read(model.REG_STATUS)
+    for address in config_addresses + unused:
+        registers.write(address, 0xFFFFFFFF)
+    registers.write(model.REG_ID, 0)
+    registers.write(model.REG_STATUS, 0xFFFFFFFF)
+    registers.write(model.REG_SKIPPED, 5)
+    for address in config_addresses + unused + [model.REG_ID, model.REG_STATUS, model.REG_SKIPPED]:
+        registers.read(address)
+
+    # modem entries: MODEM_LO is held until MODEM_HI stores both halves
+    registers.modem(5, 0x00112233_44556677)
+    registers.modem(6, 0x00A0B0C0_D0E0F001)
+    registers.write(model.REG_MODEM + 12, 0x12345678)
+    for address in (model.REG_MODEM + 10, model.REG_MODEM + 11, model.REG_MODEM + 12, model.REG_MODEM + 13):
+        registers.read(address)
+    registers.write(model.REG_MODEM + 13, 0x00FEDCBA)
+    registers.read(model.REG_MODEM + 12)
+    registers.read(model.REG_MODEM + 13)
+
+    # the configuration in use, with a write straight after COMMIT that must not take effect
+    for address in config_addresses:
+        registers.write(address, model.REGISTER_RESET.get(address, 0))
+    setup(case, {1: main}, window, match=24)
+    registers.detect(0x20, 0x80, 0)
+    registers.read(model.REG_DETECT)
+    registers.read(model.REG_STATUS)
+    modems = placeholder_modems(case, (20, 21))
+
+    plan = {}
+    burst(plan, 6, 2, 4, 2000, phase=0.5, slope=0.02)
+    burst(plan, 14, 2, 8, 2600, phase=-1.5)
+    burst(plan, 24, 2, 2, 1700, phase=2.5, slope=-0.03)
+    burst(plan, 50, 10, 1, 1500, phase=0.0)
+    idle_plan = burst({}, 3, 4, 2, 1600)
+    stimulus = case.stimulus
+    channels = {1: main, 5: idle}
+    plans = {1: plan, 5: idle_plan}
+    stimulus.frames(channels, 2, plans)
+
+    # a seventh symbol is past K and ignored; words of channel 7 are ignored
+    stimulus.symbol(1, main, 6, plan, frame_mark=False)
+    for n in range(3):
+        index = 100 + n
+        stimulus.words.append((stimulus.cycle, 7 << 40 | index << 28 | int(n == 0) << 43 | 0x155))
+        stimulus.cycle += 1
+    stimulus.idle(5)
+
+    # frame 3 ends after four symbols
+    short = replace(main, symbols=4)
+    stimulus.frames({1: short, 5: replace(idle, symbols=4)}, 1, plans)
+    stimulus.frames(channels, 1, plans)
+    stimulus.frames(channels, 1, plans, last_symbols=1)
+    stimulus.close(1, main)
+
+    # a modem write during frame 2's attribution, a clear before frame 4's
+    search = stimulus.starts[(1, 3, 0)] + 600
+    late = placeholder_modems(case, (22,), at=search)
+    registers.read(model.REG_MODEM + 44, at=search)
+    for address in (model.REG_CAPTURED, model.REG_ANALYSED, model.REG_BURSTS, model.REG_LOST):
+        registers.read(address, at=stimulus.starts[(1, 4, 0)] + 400)
+    registers.write(model.REG_MODEM_CLEAR, 1, at=stimulus.starts[(1, 4, 1)])
+    cleared = placeholder_modems(case, (7,), at=stimulus.starts[(1, 4, 1)])
+    registers.read(model.REG_MODEM + 10, at=stimulus.starts[(1, 4, 1)])
+    for address in (model.REG_CAPTURED, model.REG_PARTIAL, model.REG_ORPHANED, model.REG_ANALYSED):
+        registers.read(address, at=stimulus.starts[(1, 4, 3)])
+
+    def chooser(log):
+        first = {entry[1]["first"] + entry[0].start: entry for entry in log if entry[0].frame == 2}
+        return [signature_of(first[6], 0, 0), model.modem_entry(-9000, 0, [0, 0, 0, 0]),
+                signature_of(first[14], 16, 1), signature_of(first[24], 0, -1)]
+
+    return fill_modems(case, modems + late + cleared, chooser)
+
+
+BUILDERS = {"workload": workload, "grants": grants, "load30": load30, "load70": load70, "reset_fe": reset_fe,
+            "reset_core": reset_core, "reset_reg": reset_reg, "config": config_case, "config2": config2,
+            "backpressure": backpressure, "regs": regs}
 
 
 def main():

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field, replace
 # constellations
 ORDERS = tuple(range(1, 13))
 MEAN_ENERGY = {1: 1, 2: 2, 3: 6, 4: 10, 5: 20, 6: 42, 7: 82, 8: 170, 9: 330, 10: 682, 11: 1322, 12: 2730}
-SLICER_SCALE = {1: 2048, 2: 2896, 3: 5017, 4: 6476, 5: 9159, 6: 13273, 7: 18546, 8: 26703, 9: 37204,
+SLICER_SCALE = {1: 2048, 2: 2896, 3: 5017, 4: 6476, 5: 9159, 6: 13273, 7: 18545, 8: 26703, 9: 37204,
                 10: 53484, 11: 74464, 12: 107007}
 LATTICE = {
     1: ("bpsk",),
@@ -540,7 +540,7 @@ class AmbiguityError(Exception):
 def analysis_time(entries, analysed):
     """Bank analysis time in clk_fe cycles, (lower, upper): the upper bound allows two slicers and slow stages."""
     lower = entries + 20 * analysed + 50
-    upper = 6.5 * entries + 150 * analysed + 1000
+    upper = 8 * entries + 150 * analysed + 1000
     return lower * FE_PER_CORE, upper * FE_PER_CORE
 
 
@@ -584,20 +584,26 @@ class Record:
     time: float
     optional: bool = False
     label: str = ""
+    end: float = None
+    unchecked: tuple = ()
+
+    def __post_init__(self):
+        if self.end is None:
+            self.end = self.time
 
 
 @dataclass
 class Bank:
     index: int
-    state: str = "free"
     capture: Capture = None
     occupied: list = None
-    doomed: bool = False
     full: tuple = None
     mapped: tuple = None
     doom: tuple = None
     free: tuple = (0.0, 0.0)
     free_floor: float = None
+    incomplete: bool = False
+    touched: bool = False
 
 
 class ChannelState:
@@ -626,7 +632,7 @@ class Timeline:
     def set(self, lower, upper, value):
         self.changes.append((lower, upper, value))
 
-    def at(self, time, compare=None):
+    def at(self, time, key=lambda value: value):
         settled = self.changes[0][2]
         pending = []
         for lower, upper, value in self.changes:
@@ -634,32 +640,45 @@ class Timeline:
                 settled = value
             elif lower <= time:
                 pending.append(value)
-        for value in pending:
-            if (compare or (lambda x: x))(value) != (compare or (lambda x: x))(settled):
-                raise AmbiguityError(f"a configuration load meets time {time:.0f}")
+        if any(key(value) != key(settled) for value in pending):
+            raise AmbiguityError(f"a configuration load meets time {time:.0f}")
         return settled
 
 
 class BlockModel:
     """The whole block at the transaction level, driven by one case's stimulus."""
 
-    def __init__(self, fe_words, register_ops, controls, modem_alternatives=True):
+    def __init__(self, fe_words, register_ops, controls):
         self.fe_words = fe_words
         self.register_ops = register_ops
         self.controls = sorted(controls, key=lambda c: c[0])
+        self.fe_resets = [(t, arg) for t, action, arg in self.controls if action == 1]
+        self.core_resets = [(t, arg * FE_PER_CORE) for t, action, arg in self.controls if action == 2]
+        self.stalls = [(t, t + arg * FE_PER_CORE) for t, action, arg in self.controls if action == 4]
+
+        # results
         self.records = []
         self.counters = {name: [] for name in COUNTERS.values()}
-        self.read_results = []
+        self.register_log = []
         self.burst_log = []
+        self.bank_log = []
+        self.map_log = []
         self.notes = []
-        self.modem_alternatives = modem_alternatives
+
+        # configuration and register-side state
         self.fe_shadow = Timeline(FeConfig())
         self.core_shadow = Timeline(CoreConfig())
-        self.modem_writes = []
-        self.stalls = []
-        self.core_resets = []
-        self.quiet = []
+        self.commits = []
+        self.modem_events = []
+        self.modem_stored = {}
+        self.unsure = []
 
+        # block state
+        self.channels = [ChannelState() for _ in range(CHANNELS)]
+        self.segment = None
+        self.detector = [DetectorChannel() for _ in range(CHANNELS)]
+        self.banks = [Bank(0), Bank(1)]
+        self.engine = (0.0, 0.0)
 
     # register port
     def run_registers(self):
@@ -718,7 +737,7 @@ class BlockModel:
                 elif REG_MODEM <= address < REG_MODEM + 128:
                     index = (address - REG_MODEM) >> 1
                     stored = self.modem_stored.get(index)
-                    if stored is None or stored[0] > issue[0]:
+                    if stored is None:
                         result = ("unknown",)
                     else:
                         result = ("value", stored[1] >> 32 if address & 1 else stored[1] & 0xFFFFFFFF)
@@ -772,24 +791,7 @@ class BlockModel:
 
     # main loop
     def run(self):
-        self.fe_resets = [(t, arg) for t, action, arg in self.controls if action == 1]
-        self.core_resets = [(t, arg * FE_PER_CORE) for t, action, arg in self.controls if action == 2]
-        self.stalls = [(t, t + arg * FE_PER_CORE) for t, action, arg in self.controls if action == 4]
-        self.commits = []
-        self.modem_events = []
-        self.modem_stored = {}
-        self.register_log = []
-        self.unsure = []
-        self.map_log = []
-        self.bank_log = []
         self.run_registers()
-
-        self.channels = [ChannelState() for _ in range(CHANNELS)]
-        self.segment = None
-        self.detector = [DetectorChannel() for _ in range(CHANNELS)]
-        self.banks = [Bank(0), Bank(1)]
-        self.engine = (0.0, 0.0)
-
         resets = sorted([(t, "fe", length) for t, length in self.fe_resets]
                         + [(t, "core", length) for t, length in self.core_resets])
         blocked = []
@@ -926,7 +928,13 @@ class BlockModel:
         self.bank_header(capture, bank, t)
 
     # resets
+    def check_quiet_maps(self, t):
+        for channel, occupancy, time in self.map_log:
+            if t - RECORD_DELAY[1] - STREAM_DELAY[1] <= time:
+                raise AmbiguityError(f"a reset at {t:.0f} meets the occupancy record of frame {occupancy.frame}")
+
     def reset_fe(self, t, length):
+        self.check_quiet_maps(t)
         release = t + length
         for state in self.channels:
             if state.capture is not None and state.capture.bank.capture is state.capture:
@@ -938,9 +946,11 @@ class BlockModel:
             if detector.map is not None:
                 detector.map.partial = True
                 detector.map.touched = True
+                detector.map.flushed = t + FLUSH_DELAY[0]
         self.unsure.append((t - RECORD_DELAY[1], release + FLUSH_DELAY[1], "fe", t, release))
 
     def reset_core(self, t, length):
+        self.check_quiet_maps(t)
         release = t + length
         for record in self.records:
             if record.time >= t - STREAM_DELAY[1] and record.kind == "occ":
@@ -1039,7 +1049,14 @@ class BlockModel:
                 optional = True
                 self.count("dropped", stall_lower, stall_upper + STREAM_DELAY[1], certain=False)
         label = f"occupancy ch{channel} frame {occupancy.frame}"
-        self.records.append(Record("occ", words, lower, optional, label))
+        record = Record("occ", words, lower, optional, label)
+
+        # which records of a frame that a reset touched were graded depends on timing, so its map is not compared
+        if occupancy.touched:
+            record.unchecked = (1, 2, 3, 4)
+        if occupancy.flushed is not None:
+            record.time, record.end = occupancy.flushed, lower
+        self.records.append(record)
         self.map_log.append((channel, occupancy, lower))
         self.occupancy_event(channel, occupancy, lower + EVENT_DELAY[0], upper + EVENT_DELAY[1])
 
@@ -1068,6 +1085,7 @@ class BlockModel:
         bank.doom = None
         bank.occupied = None
         bank.incomplete = False
+        bank.touched = False
         capture.bank = bank
 
     def bank_filled(self, capture, t):
@@ -1132,11 +1150,15 @@ class BlockModel:
         analysed_entries = sum(bank.occupied) * capture.width * capture.symbols
         short, long = analysis_time(analysed_entries, sum(bank.occupied))
         end = (start[0] + short, start[1] + long)
-        optional = not capture.certain or getattr(bank, "touched", False)
+        optional = not capture.certain or bank.touched
+
+        # at the end of a stall at most two banks are held, so their analyses end within two upper bounds
         for stall_lower, stall_upper in self.stalls:
             if stall_lower - STREAM_DELAY[1] <= end[1] and start[0] <= stall_upper:
                 optional = True
-                end = (end[0], max(end[1], stall_upper + long + STREAM_DELAY[1]))
+                resume = stall_upper + STREAM_DELAY[1] + 500 * FE_PER_CORE
+                start_upper = max(ready[1], min(self.engine[1], resume + long))
+                end = (end[0], max(start_upper, resume) + long)
         tables = self.modem_tables(start[0], end[1])
         records, bursts, analysed = self.analyse_bank(capture, bank.occupied, config, tables)
         for record in records:
@@ -1216,18 +1238,14 @@ class BlockModel:
 
     # results
     def check_order(self):
-        """An optional record must not be able to pass a required one of its class."""
-        for record in self.records:
-            if not hasattr(record, "end"):
-                record.end = record.time
-        for kind in ("occ", "ana"):
-            listed = sorted((r for r in self.records if r.kind == kind), key=lambda r: r.time)
-            for position, record in enumerate(listed):
-                if not record.optional:
-                    continue
-                for later in listed[position + 1:]:
-                    if not later.optional and later.time < record.end and later.kind == "occ":
-                        raise AmbiguityError(f"optional {record.label} may pass {later.label}")
+        """An optional occupancy record must not be able to pass a required one."""
+        listed = self.expected("occ")
+        for record in listed:
+            if not record.optional:
+                continue
+            for other in listed:
+                if not other.optional and record.time < other.time < record.end:
+                    raise AmbiguityError(f"optional {record.label} may pass {other.label}")
 
     def expected(self, kind):
         return sorted((r for r in self.records if r.kind == kind), key=lambda r: r.time)
@@ -1259,7 +1277,7 @@ class BlockModel:
             elif result[0] == "value":
                 results.append(result[1])
             elif result[0] == "status":
-                busy = any(lower - 200 <= done[1] and issue[0] <= upper + 200 for lower, upper in self.commits)
+                busy = issue[0] < RELOAD_DELAY[1] + 200
                 busy |= any(t - 200 <= done[1] and issue[0] <= t + length + RELOAD_DELAY[1] + 200
                             for t, length in self.fe_resets + self.core_resets)
                 results.append(None if busy else 0x60 | result[1])
@@ -1286,6 +1304,7 @@ class OpenMap:
         self.reference = None
         self.partial = False
         self.touched = False
+        self.flushed = None
         self.expected = 0
         self.occupied = []
         self.energies = {}

@@ -3,16 +3,18 @@
 import cmath
 import math
 import random
+from dataclasses import replace
 
 import pytest
 
 import oba_model as model
+import make_cases
 from oba_model import ChannelConfig, CoreConfig
 
 
 # reference tables typed from the specification
 SPEC_MEAN_ENERGY = (1, 2, 6, 10, 20, 42, 82, 170, 330, 682, 1322, 2730)
-SPEC_SCALE = (2048, 2896, 5017, 6476, 9159, 13273, 18546, 26703, 37204, 53484, 74464, 107007)
+SPEC_SCALE = (2048, 2896, 5017, 6476, 9159, 13273, 18545, 26703, 37204, 53484, 74464, 107007)
 SPEC_LUT = (0, 22, 44, 63, 82, 100, 118, 134, 150, 165, 179, 193, 207, 220, 232, 244)
 
 
@@ -474,7 +476,6 @@ def test_register_reset_values_and_masks():
 
 # whole block: restart, reference and grading on a short run
 def test_small_run_restart_reference_and_grading():
-    import make_cases
     case = make_cases.Case("unit", seed=5, noise=12.0)
     config = ChannelConfig(enable=1, first=20, wide=0, minislots=24, symbols=6, pilot_mask=0x55, pilot_period=1)
     case.registers.channel(3, config)
@@ -493,3 +494,51 @@ def test_small_run_restart_reference_and_grading():
     assert analysis[1][0] >> 49 & 255 == 2
     assert analysis[0][0] >> 25 & 15 == 6
     assert analysis[0][0] >> 37 & 255 == 6 and analysis[0][0] >> 29 & 255 == 9
+
+
+def test_energy_records_sum_each_frame_pilots():
+    case = make_cases.Case("unit", seed=6, noise=20.0)
+    config = ChannelConfig(enable=1, first=33, wide=1, minislots=10, symbols=7, pilot_mask=0x0421,
+                           pilot_period=3, pilot_phase=2)
+    case.registers.channel(2, config)
+    case.registers.commit()
+    case.stimulus.frames({2: config}, 3, {2: make_cases.burst({}, 3, 4, 4, 1800)})
+    case.stimulus.close(2, config)
+    case.run()
+
+    # independent sum of (i^2 + q^2) >> 6 over the pilots of each frame
+    expected = {}
+    frame = symbol = 0
+    for cycle, word in case.stimulus.words:
+        if word >> 44 & 1:
+            frame, symbol = frame + 1, 0
+        elif word >> 43 & 1:
+            symbol += 1
+        offset = (word >> 28 & 0xFFF) - config.first
+        if 0 <= offset < config.minislots * config.width and symbol < config.symbols:
+            m, j = divmod(offset, config.width)
+            if config.pilot_mask >> j & 1 and symbol % config.pilot_period == config.pilot_phase:
+                i, q = model.to_signed(word, 14), model.to_signed(word >> 14, 14)
+                expected[(frame, m)] = expected.get((frame, m), 0) + ((i * i + q * q) >> 6)
+    graded = {occupancy.frame: occupancy for channel, occupancy, time in case.model.map_log}
+    assert sorted(graded) == [1, 2]
+    for f in (1, 2):
+        assert graded[f].energies == {m: expected.get((f, m), 0) for m in range(config.minislots)}
+    assert graded[2].occupied == [3, 4, 5, 6]
+
+
+def test_a_load_that_meets_a_frame_mark_is_refused():
+    config = ChannelConfig(enable=1, first=0, wide=0, minislots=8, symbols=6, pilot_mask=0x55, pilot_period=1)
+    for offset, refused in ((-3000, False), (-20, True)):
+        case = make_cases.Case("unit", seed=7)
+        case.registers.channel(0, config)
+        case.registers.commit()
+        case.stimulus.frames({0: config}, 3, {0: {}})
+        mark = case.stimulus.starts[(0, 3, 0)]
+        case.registers.channel(0, replace(config, pilot_mask=0x11), at=mark + offset)
+        case.registers.commit(at=mark + offset)
+        if refused:
+            with pytest.raises(model.AmbiguityError):
+                case.run()
+        else:
+            case.run()

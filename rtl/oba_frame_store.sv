@@ -199,13 +199,13 @@ module oba_frame_store
     end
   end
 
-  // Window occupancy: map bits a to a + w - 1. One shifter serves both banks, set by bank 0 when it matches, because
-  // both banks never hold the same channel and frame.
+  // Window occupancy: map bits a to a + w - 1. One shifter serves both banks, set by the bank that takes the map,
+  // because both banks never hold the same channel and frame.
   logic [7:0]   map_start;
   logic [63:0]  map_shifted;
   logic [63:0]  window_map [2];
 
-  assign map_start = event_match[0] ? geometry[0].start : geometry[1].start;
+  assign map_start = gives_map[0] ? geometry[0].start : geometry[1].start;
 
   // shift by the high bits first, so that each step keeps only the bits that can still reach the window
   logic [190:0] map_by_128;

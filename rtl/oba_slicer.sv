@@ -19,7 +19,7 @@ module oba_slicer (
       4'd4:    scale = 17'd6476;
       4'd5:    scale = 17'd9159;
       4'd6:    scale = 17'd13273;
-      4'd7:    scale = 17'd18546;
+      4'd7:    scale = 17'd18545;
       4'd8:    scale = 17'd26703;
       4'd9:    scale = 17'd37204;
       4'd10:   scale = 17'd53484;
