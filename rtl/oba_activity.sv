@@ -3,7 +3,8 @@
 // energy into the channel's histogram and grade the minislot against the map's threshold. Opening a map with a
 // usable reference first scans the previous frame's 32-bin histogram for the programmed rank, one bin a cycle,
 // so such a record holds the input for about 40 cycles. Sent maps go out as events and, when the five-word staging
-// buffer is free, as occupancy records; otherwise the record is dropped and counted.
+// buffer is free, as occupancy records; otherwise the record is dropped and counted. Each channel's histogram and
+// map take their write byte from a register of their own, so no write net spans the whole store.
 module oba_activity
   import oba_pkg::*;
 (
@@ -111,10 +112,43 @@ module oba_activity
 
   assign record_ready = step == IDLE;
 
+  // Leading one of the energy and the bit below it, found on capture to shorten the bin decode.
+  logic [4:0] record_msb;
+  logic       record_half;
+  logic [7:0] record_binned;
+
+  always_comb begin
+    record_msb = '0;
+    record_half = 1'b0;
+    for (int i = 1; i < 32; i++) begin
+      if (record_data[i]) begin
+        record_msb = 5'(i);
+        record_half = record_data[i-1];
+      end
+    end
+  end
+
+  // channel's record count for the rank target
+  always_comb begin
+    record_binned = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (record_data[42:40] == 3'(c)) begin
+        record_binned = binned[c];
+      end
+    end
+  end
+
   // record capture
+  logic [4:0] energy_msb;
+  logic       energy_half;
+  logic [7:0] channel_binned;
+
   always_ff @(posedge clk) begin
     if (step == IDLE && record_valid) begin
       energy <= record_data[31:0];
+      energy_msb <= record_msb;
+      energy_half <= record_half;
+      channel_binned <= record_binned;
       minislot <= record_data[39:32];
       channel <= record_data[42:40];
       for (int c = 0; c < CHANNELS; c++) begin
@@ -131,20 +165,11 @@ module oba_activity
 
   // Half-octave bin of the energy. Shifting right by the histogram shift keeps the bit below the leading one, so
   // the bin comes from the leading one of the unshifted energy and avoids a barrel shifter.
-  logic [4:0]  energy_msb;
-  logic        energy_half;
   logic [5:0]  energy_octave;
   logic [6:0]  energy_bin;
   logic [4:0]  decoded_bin;
 
   always_comb begin
-    energy_msb = '0;
-    for (int i = 1; i < 32; i++) begin
-      if (energy[i]) begin
-        energy_msb = 5'(i);
-      end
-    end
-    energy_half = energy[energy_msb - 5'd1];
     energy_octave = 6'(energy_msb) - 6'(config_in.hist_shift);
     energy_bin = {energy_octave, energy_half};
     if (energy_msb <= config_in.hist_shift) begin
@@ -234,24 +259,38 @@ module oba_activity
   end
 
   // Histogram read port, shared by the rank scan and the count update. Its selects are one-hot registers so that
-  // the 224-byte read is an AND-OR tree without a decoder in front of it.
-  logic [BINS-1:0] bin_select;
-  logic [7:0]      histogram_read;
+  // the read is an AND-OR tree without a decoder in front of it. Each channel has its own 32-bin read, which the
+  // count update increments without the channel select.
+  logic [BINS-1:0]          bin_select;
+  logic [BINS-1:0]          bin_column;
+  logic [CHANNELS-1:0][7:0] channel_read;
+  logic [7:0]               histogram_read;
 
   always_ff @(posedge clk) begin
     if (step == DECODE) begin
       bin_select <= channel_open || !channel_reference ? BINS'(1) << decoded_bin : BINS'(1);
     end else if (step == SCAN) begin
-      bin_select <= scan_hit || scan_bin == 6'd32 ? BINS'(1) << bin : bin_select << 1;
+      bin_select <= bin_select << 1;
+    end else if (step == SCALE) begin
+      bin_select <= BINS'(1) << bin;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int b = 0; b < BINS; b++) begin
+          bin_column[b] = histogram[c][b][i];
+        end
+        channel_read[c][i] = |(bin_column & bin_select);
+      end
     end
   end
 
   always_comb begin
     histogram_read = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int b = 0; b < BINS; b++) begin
-        histogram_read = histogram_read | ({8{channel_select[c] && bin_select[b]}} & histogram[c][b]);
-      end
+      histogram_read = histogram_read | ({8{channel_select[c]}} & channel_read[c]);
     end
   end
 
@@ -260,28 +299,36 @@ module oba_activity
   end
 
   // rank scan
-  // The target multiply is split into two 4 x 8 products in DECODE and their sum in the first scan step.
-  logic [11:0] product_low;
-  logic [11:0] product_high;
+  // The target multiply takes three steps: four 2 x 8 products in DECODE, two 4 x 8 products in the first scan
+  // step and the target in the second. The target is compared from bin 1 on, which loses nothing, since a hit at
+  // bin 0 or bin 1 gives the same reference of 0.
+  logic [3:0][9:0] product_pair;
+  logic [11:0]     product_low;
+  logic [11:0]     product_high;
 
   assign scan_product = {product_high, 4'd0} + 16'(product_low);
   assign scan_sum = scan_running + 9'(count);
-  assign scan_hit = scan_bin != 6'd0 && scan_sum > 9'(scan_target);
+  assign scan_hit = scan_bin[5:1] != 5'd0 && scan_sum > 9'(scan_target);
 
   always_ff @(posedge clk) begin
     if (step == DECODE) begin
       with_reference <= !channel_open && channel_reference;
       scan_bin <= '0;
       scan_running <= '0;
-      product_low <= binned[channel][3:0] * config_in.rank;
-      product_high <= binned[channel][7:4] * config_in.rank;
+      for (int i = 0; i < 4; i++) begin
+        product_pair[i] <= channel_binned[2*i +: 2] * config_in.rank;
+      end
     end
     if (step == SCAN) begin
       scan_bin <= scan_bin + 6'd1;
       if (scan_bin == 6'd0) begin
-        scan_target <= scan_product[15:8];
+        product_low <= 12'(product_pair[0]) + {product_pair[1], 2'd0};
+        product_high <= 12'(product_pair[2]) + {product_pair[3], 2'd0};
       end else begin
         scan_running <= scan_sum;
+      end
+      if (scan_bin == 6'd1) begin
+        scan_target <= scan_product[15:8];
       end
       rank_bin <= 5'(scan_bin - 6'd1);
     end
@@ -340,14 +387,9 @@ module oba_activity
     map_cleared <= step == OPEN;
   end
 
-  always_ff @(posedge clk) begin
-    if (step == GRADE) begin
-      occupied <= !grade_noref && energy > grade_threshold;
-      map_byte <= map_cleared ? '0 : selected_map_bytes[minislot[7:3]];
-    end
-  end
-
   always_comb begin
+    occupied = !grade_noref && energy > grade_threshold;
+    map_byte = map_cleared ? '0 : selected_map_bytes[minislot[7:3]];
     map_byte_updated = map_byte;
     map_byte_updated[minislot[2:0]] = occupied;
   end
@@ -419,21 +461,27 @@ module oba_activity
     end
   end
 
-  // Both stores take one shared write byte, zero when a map opens, and an enable per byte, so that synthesis can
-  // gate each byte's clock instead of building a multiplexer per bit.
-  logic       clearing;
-  logic [7:0] histogram_write_data;
-  logic [7:0] map_write_data;
+  // Each channel's stores take a write byte from a register of their own and an enable per byte, so that synthesis
+  // can gate each byte's clock instead of building a multiplexer per bit. The write bytes are formed in GRADE, the
+  // incremented count straight from the channel's read, and are zero in every other step, which gives the clear.
+  logic                      clearing;
+  logic [CHANNELS-1:0][7:0]  histogram_write_data;
+  logic [CHANNELS-1:0][7:0]  map_write_data;
 
   assign clearing = step == OPEN || step == MARKER;
-  assign histogram_write_data = {8{step == UPDATE}} & (count + 8'd1);
-  assign map_write_data = {8{step == UPDATE}} & map_byte_updated;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      histogram_write_data[c] <= {8{step == GRADE && channel_select[c]}} & (channel_read[c] + 8'd1);
+      map_write_data[c] <= {8{step == GRADE && channel_select[c]}} & map_byte_updated;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       for (int b = 0; b < BINS; b++) begin
         if (channel_select[c] && (clearing || (step == UPDATE && bin_select[b]))) begin
-          histogram[c][b] <= histogram_write_data;
+          histogram[c][b] <= histogram_write_data[c];
         end
       end
     end
@@ -443,7 +491,7 @@ module oba_activity
     for (int c = 0; c < CHANNELS; c++) begin
       for (int k = 0; k < MAP_BYTES; k++) begin
         if (channel_select[c] && (step == OPEN || (step == UPDATE && minislot[7:3] == 5'(k)))) begin
-          occupancy[c][8*k +: 8] <= map_write_data;
+          occupancy[c][8*k +: 8] <= map_write_data[c];
         end
       end
     end
@@ -504,22 +552,37 @@ module oba_activity
     if (!rst_n) begin
       staged <= 1'b0;
       staged_word <= '0;
-      dropped_count <= '0;
     end else if (sending && staging_free) begin
       staged <= 1'b1;
       staged_word <= '0;
     end else begin
-      if (sending) begin
-        dropped_count[15:0] <= dropped_count[15:0] + 16'd1;
-      end
-      if (sending && dropped_count[15:0] == 16'hFFFF) begin
-        dropped_count[31:16] <= dropped_count[31:16] + 16'd1;
-      end
       if (staged && stream_ready) begin
         staged_word <= staged_word + 3'd1;
         if (staged_word == 3'd4) begin
           staged <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Drops are counted a cycle late, from registered pulses, because the staging decision follows res_tready through
+  // the result stream. Sends are at least three cycles apart, so the carry taken with the pulse is still valid.
+  logic dropping;
+  logic dropping_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+      dropping_carry <= 1'b0;
+      dropped_count <= '0;
+    end else begin
+      dropping <= sending && !staging_free;
+      dropping_carry <= sending && !staging_free && dropped_count[15:0] == 16'hFFFF;
+      if (dropping) begin
+        dropped_count[15:0] <= dropped_count[15:0] + 16'd1;
+      end
+      if (dropping_carry) begin
+        dropped_count[31:16] <= dropped_count[31:16] + 16'd1;
       end
     end
   end
