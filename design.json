@@ -102,7 +102,8 @@
       "+test=config +case=config",
       "+test=config2 +case=config2",
       "+test=backpressure +case=backpressure",
-      "+test=regs +case=regs"
+      "+test=regs +case=regs",
+      "+test=stress +case=stress"
     ]
   },
   "spec": "doc/plan.rst",

@@ -123,6 +123,12 @@ def threshold_from(reference, factor):
 
 # slicer
 def slice_error(yi, yq, k):
+    eu, ev = slice_residual(yi, yq, k)
+    return (eu * eu + ev * ev) >> 6
+
+
+def slice_residual(yi, yq, k):
+    """Saturated axis errors (eu, ev) of y sliced at order k, in lattice units with five fraction bits."""
     scale = SLICER_SCALE[k]
     u = (yi * scale) >> 16
     v = (yq * scale) >> 16
@@ -149,9 +155,7 @@ def slice_error(yi, yq, k):
                 du = inner if du > 0 else -inner
             else:
                 dv = inner if dv > 0 else -inner
-    eu = clamp(u - 32 * du, -128, 127)
-    ev = clamp(v - 32 * dv, -128, 127)
-    return (eu * eu + ev * ev) >> 6
+    return clamp(u - 32 * du, -128, 127), clamp(v - 32 * dv, -128, 127)
 
 
 # channel estimator
@@ -653,7 +657,8 @@ class BlockModel:
         self.register_ops = register_ops
         self.controls = sorted(controls, key=lambda c: c[0])
         self.fe_resets = [(t, arg) for t, action, arg in self.controls if action == 1]
-        self.core_resets = [(t, arg * FE_PER_CORE) for t, action, arg in self.controls if action == 2]
+        # action 7 waits for a word held by res_tready low, which the case places at its cycle
+        self.core_resets = [(t, arg * FE_PER_CORE) for t, action, arg in self.controls if action in (2, 7)]
         self.stalls = [(t, t + arg * FE_PER_CORE) for t, action, arg in self.controls if action == 4]
 
         # results

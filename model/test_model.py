@@ -542,3 +542,40 @@ def test_a_load_that_meets_a_frame_mark_is_refused():
                 case.run()
         else:
             case.run()
+
+
+# stress case helpers
+def test_limit_minislot_sits_at_the_largest_passing_error_sum():
+    core = CoreConfig(margin=0, floor_level=0)
+    config = make_cases.STRESS_MAIN
+    random = make_cases.np.random.default_rng(3)
+    entries = None
+    while entries is None:
+        entries = make_cases.limit_minislot(random, config, 9, 2000.0, 32.0, core)
+    result = model.analyse_minislot(entries, config.width, config.symbols, core)
+    estimate = result.estimate
+    assert result.order > 0
+    raised = list(result.error_sums)
+    raised[result.order - 1] += 1
+    assert model.decide(raised, result.noise_sum, estimate.pilots, estimate.data, 0, 0) != result.order
+
+    # most data entries have their squared error just under the next unit of the sum
+    near = 0
+    for s in range(config.symbols):
+        for j in range(config.width):
+            i, q, pilot = entries[s][j]
+            coefficient = estimate.coefficients[j // (config.width // 4)]
+            near += not pilot and make_cases.squared_error(i, q, coefficient, result.order) % 64 >= 56
+    assert near >= estimate.data // 4
+
+
+@pytest.mark.parametrize("count, energy", [(42, 384), (42, 385), (42, 41), (6, 0), (1, 1000), (7, 100000)])
+def test_pilot_samples_add_up_to_the_energy(count, energy):
+    samples = make_cases.pilot_samples(count, energy)
+    assert len(samples) == count
+    assert sum((i * i + q * q) >> 6 for i, q in samples) == energy
+
+
+def test_stalled_reset_is_a_core_reset():
+    block = model.BlockModel([], [], [(500, make_cases.STALLED_RESET, 30), (900, make_cases.RESET_CORE, 10)])
+    assert block.core_resets == [(500, 30 * model.FE_PER_CORE), (900, 10 * model.FE_PER_CORE)]

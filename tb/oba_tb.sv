@@ -106,6 +106,7 @@ module oba_tb;
   int     fe_reset_remaining = 0;
   int     core_reset_request = 0;
   int     core_reset_remaining = 0;
+  int     stalled_reset_request = 0;
   int     reg_reset_request = 0;
   int     reg_reset_remaining = 0;
   int     tready_low_request = 0;
@@ -326,9 +327,10 @@ module oba_tb;
       4: tready_low_request = argument;
       5: tready_probability = argument;
       6: access_after_reset = 1'b1;
+      7: stalled_reset_request = argument;
       default: fail($sformatf("ctl.hex entry %0d: unknown action %0d at clk_fe cycle %0d", index, action, at));
     endcase
-    if ((action >= 1 && action <= 4) && argument == 0)
+    if ((action >= 1 && action <= 4 || action == 7) && argument == 0)
       fail($sformatf("ctl.hex entry %0d: action %0d for 0 cycles", index, action));
   endfunction
 
@@ -452,6 +454,14 @@ module oba_tb;
       fail($sformatf("stream: no res_tlast after five words:%s", record_text()));
   endfunction
 
+  function automatic void cut_record();
+    if (record_words.size() > 0) begin
+      $display("note: rst_core_n cuts a record after %0d words:%s", record_words.size(), record_text());
+      cut_by_reset++;
+      record_words.delete();
+    end
+  endfunction
+
   function automatic int unsigned next_random(int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
@@ -501,11 +511,7 @@ module oba_tb;
       core_initial = 1'b0;
     end
     if (core_reset_request > 0) begin
-      if (record_words.size() > 0) begin
-        $display("note: rst_core_n cuts a record after %0d words:%s", record_words.size(), record_text());
-        cut_by_reset++;
-        record_words.delete();
-      end
+      cut_record();
       rst_core_n = 1'b0;
       core_reset_remaining = core_reset_request;
       core_reset_request = 0;
@@ -522,6 +528,15 @@ module oba_tb;
       tready_low_remaining--;
     end else begin
       res_tready = (tready_probability >= 256) || ((tready_random & 32'hFF) < tready_probability);
+    end
+
+    // The stalled reset waits for a word held by res_tready low, so the next rising edge must clear res_tvalid.
+    if (stalled_reset_request > 0 && rst_core_n && res_tvalid && !res_tready) begin
+      $display("note: rst_core_n on a stalled word %016h at clk_fe cycle %0d", res_tdata, fe_cycle);
+      cut_record();
+      rst_core_n = 1'b0;
+      core_reset_remaining = stalled_reset_request;
+      stalled_reset_request = 0;
     end
 
     stream_valid = res_tvalid;
@@ -644,6 +659,7 @@ module oba_tb;
     return fe_cycle >= fe_count
         && ctl_next >= ctl_words.size()
         && fe_reset_remaining == 0 && core_reset_request == 0 && core_reset_remaining == 0
+        && stalled_reset_request == 0
         && reg_reset_request == 0 && reg_reset_remaining == 0
         && tready_low_request == 0 && tready_low_remaining == 0
         && reg_next >= reg_words.size()
@@ -655,6 +671,8 @@ module oba_tb;
     if (reg_busy)
       text = $sformatf(" register operation %0d (reg_addr 0x%04h) waiting for reg_ack since %0.3f ns;",
                        reg_next, reg_addr, reg_since);
+    if (stalled_reset_request > 0)
+      text = {text, " rst_core_n still waiting for a stalled word;"};
     if (record_words.size() > 0)
       text = {text, $sformatf(" record open after %0d words;", record_words.size())};
     for (int kind = OCCUPANCY; kind <= ANALYSIS; kind++)
@@ -669,6 +687,9 @@ module oba_tb;
     if (reg_next < reg_words.size())
       fail($sformatf("register operations %0d to %0d not issued by clk_fe cycle %0d (next earliest cycle %0d)",
                      reg_next, reg_words.size() - 1, fe_cycle, reg_words[reg_next][95:64]));
+    if (stalled_reset_request > 0)
+      fail($sformatf("ctl.hex action 7: no word held by res_tready low by clk_fe cycle %0d, so rst_core_n never fell",
+                     fe_cycle));
     for (int kind = OCCUPANCY; kind <= ANALYSIS; kind++) begin
       for (int k = next_record[kind]; k < record_first[kind].size(); k++) begin
         if (!record_optional[kind][k]) begin
