@@ -1,0 +1,83 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+RTL_DIR ?= rtl
+BUILD ?= build/oba
+SIGNOFF_CONFIG ?= signoff/oba.toml
+
+RESULTS = $(BUILD)/results/asap7/oba/base
+KEYS = $(BUILD)/keys
+
+# The platform overwrites DONT_USE_CELLS, so it is set on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	OBA_RTL_DIR=$(CURDIR)/$(RTL_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/sdc/oba_flow.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/outline.tcl flow/scripts/scan_flops.tcl \
+	flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc
+
+# A stage runs again when the hash of its inputs or of the result of the stage
+# before it changes; file dates don't count. FORCE=STAGE runs that stage
+# anyway, and with it every later one whose input it rewrites.
+# $(1) stage, $(2) stage before, $(3) result before, $(4) inputs, $(5) result, $(6) ORFS steps
+define stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(KEYS)
+	@key=$$$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS)'; sha1sum $(3) $(4); } | sha1sum | cut -c1-16 ); \
+	if [ -z "$(filter $(1),$(FORCE))" ] && [ -f $(5) ] && [ "$$$$key" = "$$$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(5) kept"; \
+	else \
+	  rm -f $(KEYS)/$(1).key && $(ORFS) $(6) && echo $$$$key > $(KEYS)/$(1).key; \
+	fi
+endef
+
+# flow stages
+$(eval $(call stage,synth,,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,floorplan,synth,$(RESULTS)/1_synth.odb,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan))
+$(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# checks on the placed design
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py -- \
+	--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb
+
+.PHONY: early check-floorplan check-floorplan-fails
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --config flow/config.mk
+
+# The check must fail on a configuration with signals up to M8, and on the
+# coefficient memory moved 5 um off the east core edge.
+check-floorplan-fails: place
+	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/config_m8.mk
+	if $(CHECK_FLOORPLAN) --config $(BUILD)/config_m8.mk > $(BUILD)/check_m8.log; then exit 1; fi
+	grep "MISS  layers:signal_top" $(BUILD)/check_m8.log
+	if $(CHECK_FLOORPLAN) --config flow/config.mk --move-macro u_estimator.u_coef_ram.u_macro -5 > $(BUILD)/check_moved.log; then exit 1; fi
+	grep "MISS  macros:east_column/u_estimator.u_coef_ram.u_macro" $(BUILD)/check_moved.log
+
+# flow tools on the current database
+.PHONY: orfs-%
+orfs-%:
+	$(ORFS) $*
+
+# bump feed points for sign-off, from the floorplan's die and M9 straps
+.PHONY: power-sources
+power-sources: floorplan
+	OBA_ODB=$(RESULTS)/2_floorplan.odb OBA_SOURCES=$(BUILD)/power_sources.toml OBA_BUMP_PITCH=50 \
+	  openroad -no_init -no_splash -exit flow/scripts/bumps.tcl
+
+include mk/verify.mk

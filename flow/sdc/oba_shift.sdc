@@ -1,0 +1,70 @@
+# Cusimanse-OBA scan shift mode (ps, fF)
+
+# clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# The functional clocks keep running during shift and clock only the
+# controllers' own registers, which wait for scan_en to fall.
+create_clock -name clk_core -period 888.889 [get_ports clk_core]
+create_clock -name clk_fe -period 1220.703 [get_ports clk_fe]
+create_clock -name clk_reg -period 5000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_fe]
+set_clock_uncertainty -setup 100 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fe clk_reg}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# mode
+# The three controllers pass scan_clk, and every scan flop and clock gate
+# takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# controllers
+# While scan_en is high each controller's sequence stays in SHIFT with its
+# functional leg off, so its multiplexer passes scan_clk alone.
+set_case_analysis 0 [get_pins {u_clock_*.u_mux.u_cell/B2}]
+# The scan leg is on for the same reason.
+set_case_analysis 1 [get_pins {u_clock_*.u_mux.u_cell/A2}]
+# The gate opens through its test pin while its enable register stays low.
+set_case_analysis 1 [get_pins {u_clock_*.u_gate.u_cell/SE}]
+# The gate's enable register stays low until a capture sequence starts.
+set_case_analysis 0 [get_pins {u_clock_*.u_gate.u_cell/ENA}]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# scan chains
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# functional ports under the tester
+set_input_delay {*}$outside -max 2000 [get_ports {fe_valid fe_data[*] res_tready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fe_valid fe_data[*] res_tready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$outside -max 2000 [get_ports {res_tdata[*] res_tvalid res_tlast reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {res_tdata[*] res_tvalid res_tlast reg_ack reg_rdata[*]}]
+
+# resets and capture select
+# The tester holds the resets inactive and test_capture_sel still while
+# shifting; in test mode the resets reach the logic through the synchronizers'
+# bypass. One scan_clk period bounds their trees.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*]}]
+# The same inputs have no hold relation to scan_clk.
+set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*]}]
