@@ -30,6 +30,7 @@
     "rtl/oba_ingest_square.sv",
     "rtl/oba_ingest_window.sv",
     "rtl/oba_log2.sv",
+    "rtl/oba_log2_staged.sv",
     "rtl/oba_mer.sv",
     "rtl/oba_minislot_reader.sv",
     "rtl/oba_reg_port.sv",

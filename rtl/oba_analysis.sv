@@ -407,18 +407,42 @@ module oba_analysis
     end
   end
 
-  // counters
+  // Counters, one cycle after the record's last word. Each counts in 16-bit halves; the upper half
+  // steps with a flag that is set while the lower half is all ones.
+  logic        count_analysed;
+  logic        count_burst;
+  logic        analysed_full;
+  logic        burst_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_analysed <= 1'b0;
+      count_burst <= 1'b0;
+    end else begin
+      count_analysed <= stream_valid && stream_ready && stream_last && output_window;
+      count_burst <= stream_valid && stream_ready && stream_last && output_burst;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       analysed_count <= '0;
+      analysed_full <= 1'b0;
+    end else if (count_analysed) begin
+      analysed_count[15:0] <= analysed_count[15:0] + 16'd1;
+      analysed_count[31:16] <= analysed_count[31:16] + 16'(analysed_full);
+      analysed_full <= (analysed_count[15:0] == 16'hfffe);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       burst_count <= '0;
-    end else if (stream_valid && stream_ready && stream_last) begin
-      if (output_window) begin
-        analysed_count <= analysed_count + 32'd1;
-      end
-      if (output_burst) begin
-        burst_count <= burst_count + 32'd1;
-      end
+      burst_full <= 1'b0;
+    end else if (count_burst) begin
+      burst_count[15:0] <= burst_count[15:0] + 16'd1;
+      burst_count[31:16] <= burst_count[31:16] + 16'(burst_full);
+      burst_full <= (burst_count[15:0] == 16'hfffe);
     end
   end
 

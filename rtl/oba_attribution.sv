@@ -1,5 +1,5 @@
 // Attribution: scans the 64 modem entries against a burst signature and keeps the nearest valid one.
-// A scan reads one entry per cycle through a five-stage distance pipeline. Modem table accesses
+// A scan reads one entry per cycle through a seven-stage distance pipeline. Modem table accesses
 // from the register side wait while a scan runs and go ahead of the next scan, so a scan sees the
 // table either before or after a write, never part of it.
 module oba_attribution (
@@ -135,8 +135,8 @@ module oba_attribution (
   end
 
   // distance pipeline
-  logic        stage_valid [5];
-  logic [5:0]  stage_index [5];
+  logic        stage_valid [7];
+  logic [5:0]  stage_index [7];
   logic [55:0] entry;
   logic        entry_valid;
 
@@ -145,7 +145,7 @@ module oba_attribution (
       stage_valid <= '{default: 1'b0};
     end else begin
       stage_valid[0] <= scan_issue;
-      for (int s = 1; s < 5; s++) begin
+      for (int s = 1; s < 7; s++) begin
         stage_valid[s] <= stage_valid[s - 1];
       end
     end
@@ -153,7 +153,7 @@ module oba_attribution (
 
   always_ff @(posedge clk) begin
     stage_index[0] <= scan_index;
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < 7; s++) begin
       stage_index[s] <= stage_index[s - 1];
     end
   end
@@ -163,14 +163,18 @@ module oba_attribution (
     entry_valid <= valid[stage_index[0]];
   end
 
-  // differences
-  logic signed [16:0] power_difference;
+  // Differences. The power difference is registered as its low byte with its borrow and the upper
+  // half for either borrow.
+  logic [8:0]         power_low;
+  logic [8:0]         power_high [2];
   logic signed [8:0]  slope_difference;
   logic signed [8:0]  shape_difference [4];
   logic               difference_valid;
 
   always_ff @(posedge clk) begin
-    power_difference <= 17'($signed(power)) - 17'($signed(entry[15:0]));
+    power_low <= {1'b0, power[7:0]} - {1'b0, entry[7:0]};
+    power_high[0] <= 9'($signed(power[15:8])) - 9'($signed(entry[15:8]));
+    power_high[1] <= 9'($signed(power[15:8])) - 9'($signed(entry[15:8])) - 9'd1;
     slope_difference <= 9'($signed(slope)) - 9'($signed(entry[23:16]));
     for (int g = 0; g < 4; g++) begin
       shape_difference[g] <= 9'($signed(shape[8 * g +: 8])) - 9'($signed(entry[24 + 8 * g +: 8]));
@@ -179,6 +183,7 @@ module oba_attribution (
   end
 
   // magnitudes
+  logic [16:0] power_difference;
   logic [11:0] power_magnitude;
   logic [7:0]  slope_magnitude;
   logic [7:0]  shape_magnitude [4];
@@ -187,6 +192,8 @@ module oba_attribution (
   function automatic logic [15:0] magnitude(input logic signed [16:0] value);
     magnitude = value[16] ? 16'(-value) : value[15:0];
   endfunction
+
+  assign power_difference = {power_high[power_low[8]], power_low[7:0]};
 
   always_ff @(posedge clk) begin
     power_magnitude <= 12'(magnitude(power_difference) >> 4);
@@ -198,14 +205,26 @@ module oba_attribution (
   end
 
   // Distance at most 4095 + 5 x 255, so the 16-bit saturation never acts.
+  logic [12:0] power_slope [2];
+  logic [8:0]  shape_low;
+  logic [8:0]  shape_high;
+  logic [9:0]  shape_total;
+  logic [1:0]  sum_valid;
   logic [13:0] distance;
   logic        distance_valid;
 
   always_ff @(posedge clk) begin
-    distance <= 14'(power_magnitude) + 14'(slope_magnitude)
-              + 14'(shape_magnitude[0]) + 14'(shape_magnitude[1])
-              + 14'(shape_magnitude[2]) + 14'(shape_magnitude[3]);
-    distance_valid <= magnitude_valid;
+    power_slope[0] <= 13'(power_magnitude) + 13'(slope_magnitude);
+    shape_low <= 9'(shape_magnitude[0]) + 9'(shape_magnitude[1]);
+    shape_high <= 9'(shape_magnitude[2]) + 9'(shape_magnitude[3]);
+    power_slope[1] <= power_slope[0];
+    shape_total <= 10'(shape_low) + 10'(shape_high);
+    sum_valid <= {sum_valid[0], magnitude_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    distance <= 14'(power_slope[1]) + 14'(shape_total);
+    distance_valid <= sum_valid[1];
   end
 
   // nearest valid entry, lowest index on a tie
@@ -216,14 +235,14 @@ module oba_attribution (
   always_ff @(posedge clk) begin
     if ((state == IDLE) && scan_pending && !access_pending) begin
       found <= 1'b0;
-    end else if (stage_valid[4] && distance_valid && (!found || (distance < best_distance))) begin
+    end else if (stage_valid[6] && distance_valid && (!found || (distance < best_distance))) begin
       found <= 1'b1;
       best_distance <= distance;
-      best_index <= stage_index[4];
+      best_index <= stage_index[6];
     end
   end
 
-  assign scan_end = stage_valid[4] && (stage_index[4] == 6'd63);
+  assign scan_end = stage_valid[6] && (stage_index[6] == 6'd63);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

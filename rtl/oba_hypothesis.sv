@@ -46,6 +46,7 @@ module oba_hypothesis
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int SLICER_LATENCY = 9;
 
   // entries
   logic        reader_busy;
@@ -224,7 +225,8 @@ module oba_hypothesis
     );
   end
 
-  // the slicers' errors for a group leave from phase 8 to phase 7 of the next period
+  // The slicers' errors for a group leave from phase SLICER_LATENCY to phase SLICER_LATENCY - 1 of
+  // the next period; lane_mask still holds the group in the phase before (latency up to 12).
   logic [LANES-1:0] result_mask;
   logic             result_last;
 
@@ -232,21 +234,21 @@ module oba_hypothesis
     if (!rst_n) begin
       result_mask <= '0;
       result_last <= 1'b0;
-    end else if (phase == 4'd7) begin
+    end else if (phase == 4'(SLICER_LATENCY - 1)) begin
       result_mask <= lane_active ? lane_mask : '0;
       result_last <= lane_active && lane_last;
     end
   end
 
-  // lane sum
-  logic [12:0] lane_sum;
-  logic [12:0] group_sum;
+  // lane sum, at most four lanes of at most 512
+  logic [11:0] lane_sum;
+  logic [11:0] group_sum;
   logic        group_last;
 
   always_comb begin
     lane_sum = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane_sum = lane_sum + (result_mask[l] ? 13'(lane_error[l]) : 13'd0);
+      lane_sum = lane_sum + (result_mask[l] ? 12'(lane_error[l]) : 12'd0);
     end
   end
 
@@ -260,37 +262,61 @@ module oba_hypothesis
     end
   end
 
-  // Twelve rotating accumulators, one per order. A minislot holds at most 576 entries of at most
-  // 512 each, so the 21-bit sums cannot saturate.
-  logic [20:0] accumulator [12];
-  logic [20:0] accumulated;
-  logic        emit_valid;
-  logic [20:0] emit_sum;
+  // Twelve rotating accumulators, one per order. Each keeps a low part, the carry out of its last
+  // low add and a high part that takes that carry on the next turn, so no add is wider than 13 bits.
+  // A minislot holds at most 576 entries of at most 512 each, so the 21-bit sums cannot saturate.
+  logic [11:0] sum_low [12];
+  logic        sum_carry [12];
+  logic [8:0]  sum_high [12];
+  logic [12:0] low_next;
+  logic [8:0]  high_next;
 
-  assign accumulated = accumulator[0] + 21'(group_sum);
+  assign low_next = 13'(sum_low[0]) + 13'(group_sum);
+  assign high_next = sum_high[0] + 9'(sum_carry[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accumulator <= '{default: '0};
+      sum_low <= '{default: '0};
+      sum_carry <= '{default: 1'b0};
+      sum_high <= '{default: '0};
     end else begin
       for (int k = 0; k < 11; k++) begin
-        accumulator[k] <= accumulator[k + 1];
+        sum_low[k] <= sum_low[k + 1];
+        sum_carry[k] <= sum_carry[k + 1];
+        sum_high[k] <= sum_high[k + 1];
       end
-      accumulator[11] <= group_last ? 21'd0 : accumulated;
+      sum_low[11] <= group_last ? 12'd0 : low_next[11:0];
+      sum_carry[11] <= !group_last && low_next[12];
+      sum_high[11] <= group_last ? 9'd0 : high_next;
     end
   end
 
+  // emitted sums, the pending carry added one cycle later
+  logic        emit_pending;
+  logic [11:0] emit_low;
+  logic        emit_carry;
+  logic [8:0]  emit_high;
+  logic        emit_valid;
+  logic [20:0] emit_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      emit_pending <= 1'b0;
       emit_valid <= 1'b0;
     end else begin
-      emit_valid <= group_last;
+      emit_pending <= group_last;
+      emit_valid <= emit_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (group_last) begin
-      emit_sum <= accumulated;
+      emit_low <= low_next[11:0];
+      emit_carry <= low_next[12];
+      emit_high <= high_next;
+    end
+    if (emit_pending) begin
+      emit_sum <= {emit_high + 9'(emit_carry), emit_low};
     end
   end
 
@@ -349,37 +375,37 @@ module oba_hypothesis
     );
   end
 
-  // noise sum of the pilots
-  logic               noise_valid [6];
-  logic               noise_pilot [6];
-  logic               noise_last [6];
-  logic signed [14:0] offset_i;
-  logic signed [13:0] offset_q;
-  logic [15:0]        low_square_i;
-  logic signed [14:0] cross_i;
-  logic [10:0]        high_square_i;
-  logic [15:0]        low_square_q;
-  logic signed [13:0] cross_q;
-  logic [10:0]        high_square_q;
-  logic signed [25:0] partial_i;
-  logic signed [25:0] partial_q;
-  logic [10:0]        high_i;
-  logic [10:0]        high_q;
-  logic [26:0]        square_i;
-  logic [26:0]        square_q;
-  logic [8:0]         square_low;
-  logic [12:0]        square_high_i;
-  logic [12:0]        square_high_q;
-  logic [21:0]        noise_term;
-  logic [31:0]        noise_accumulator;
-  logic [31:0]        noise_sum;
+  // Noise sum of the pilots. Each of |yI - 1024| and |yQ| splits into five-bit pieces m = 1024 a +
+  // 32 b + c, whose six rows of squares and cross products are reduced to a carry-save pair. The
+  // pair's floor (S + C) >> 6 is (S >> 6) + (C >> 6) plus the carry out of the low six bits, and it
+  // is accumulated in carry-save form; the minislot's sum is then added up in three pieces.
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    carry_save = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  logic               noise_valid [4];
+  logic               noise_pilot [4];
+  logic               noise_last [4];
+  logic signed [14:0] offset [2];
+  logic [13:0]        magnitude [2];
+  logic [6:0]         square_a [2];
+  logic [9:0]         square_b [2];
+  logic [9:0]         square_c [2];
+  logic [8:0]         product_ab [2];
+  logic [8:0]         product_ac [2];
+  logic [9:0]         product_bc [2];
+  logic [31:0]        term_row [6];
+  logic [31:0]        term_level_1 [4];
+  logic [31:0]        term_level_2 [2];
+  logic [31:0]        term_sum;
+  logic [31:0]        term_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       noise_valid <= '{default: 1'b0};
     end else begin
       noise_valid[0] <= sample_valid;
-      for (int s = 1; s < 6; s++) begin
+      for (int s = 1; s < 4; s++) begin
         noise_valid[s] <= noise_valid[s - 1];
       end
     end
@@ -388,65 +414,111 @@ module oba_hypothesis
   always_ff @(posedge clk) begin
     noise_pilot[0] <= sample_pilot;
     noise_last[0] <= sample_last;
-    for (int s = 1; s < 6; s++) begin
+    for (int s = 1; s < 4; s++) begin
       noise_pilot[s] <= noise_pilot[s - 1];
       noise_last[s] <= noise_last[s - 1];
     end
   end
 
-  // (yI - 1024) and yQ, each squared from a signed high part and an unsigned low byte
+  // offsets and magnitudes
   always_ff @(posedge clk) begin
-    offset_i <= 15'($signed(sample_i)) - 15'sd1024;
-    offset_q <= $signed(sample_q);
+    offset[0] <= 15'($signed(sample_i)) - 15'sd1024;
+    offset[1] <= 15'($signed(sample_q));
   end
 
   always_ff @(posedge clk) begin
-    low_square_i <= offset_i[7:0] * offset_i[7:0];
-    cross_i <= $signed(offset_i[14:8]) * $signed({1'b0, offset_i[7:0]});
-    high_square_i <= 11'($signed(offset_i[14:8]) * $signed(offset_i[14:8]));
-    low_square_q <= offset_q[7:0] * offset_q[7:0];
-    cross_q <= $signed(offset_q[13:8]) * $signed({1'b0, offset_q[7:0]});
-    high_square_q <= 11'($signed(offset_q[13:8]) * $signed(offset_q[13:8]));
+    for (int a = 0; a < 2; a++) begin
+      magnitude[a] <= 14'(offset[a][14] ? -offset[a] : offset[a]);
+    end
+  end
+
+  // pieces
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      square_a[a] <= 7'(magnitude[a][13:10] * magnitude[a][13:10]);
+      square_b[a] <= magnitude[a][9:5] * magnitude[a][9:5];
+      square_c[a] <= magnitude[a][4:0] * magnitude[a][4:0];
+      product_ab[a] <= magnitude[a][13:10] * magnitude[a][9:5];
+      product_ac[a] <= magnitude[a][13:10] * magnitude[a][4:0];
+      product_bc[a] <= magnitude[a][9:5] * magnitude[a][4:0];
+    end
+  end
+
+  // m^2 = {a^2, b^2, c^2} + ({ab, bc} << 6) + (ac << 11), pilots only
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      term_row[3 * a] = 32'({square_a[a], square_b[a], square_c[a]});
+      term_row[3 * a + 1] = 32'({product_ab[a], product_bc[a], 6'd0});
+      term_row[3 * a + 2] = 32'(product_ac[a]) << 11;
+    end
+    {term_level_1[1], term_level_1[0]} = carry_save(term_row[0], term_row[1], term_row[2]);
+    {term_level_1[3], term_level_1[2]} = carry_save(term_row[3], term_row[4], term_row[5]);
+    {term_level_2[1], term_level_2[0]} = carry_save(term_level_1[0], term_level_1[1], term_level_1[2]);
   end
 
   always_ff @(posedge clk) begin
-    partial_i <= 26'(low_square_i) + 26'(cross_i <<< 9);
-    partial_q <= 26'(low_square_q) + 26'(cross_q <<< 9);
-    high_i <= high_square_i;
-    high_q <= high_square_q;
-  end
-
-  always_ff @(posedge clk) begin
-    square_i <= 27'(partial_i) + {high_i, 16'd0};
-    square_q <= 27'(partial_q) + {high_q, 16'd0};
-  end
-
-  always_ff @(posedge clk) begin
-    square_low <= 9'((15'(square_i[13:0]) + 15'(square_q[13:0])) >> 6);
-    square_high_i <= square_i[26:14];
-    square_high_q <= square_q[26:14];
-  end
-
-  logic [13:0] square_top;
-
-  assign square_top = 14'(square_high_i) + 14'(square_high_q) + 14'(square_low[8]);
-
-  always_ff @(posedge clk) begin
-    noise_term <= noise_pilot[4] ? {square_top, square_low[7:0]} : 22'd0;
+    if (noise_pilot[2]) begin
+      {term_carry, term_sum} <= carry_save(term_level_2[0], term_level_2[1], term_level_1[3]);
+    end else begin
+      {term_carry, term_sum} <= '0;
+    end
   end
 
   // A minislot's noise sum stays below 2^31 (576 pilots of at most 2^22), so it needs no saturation.
+  logic        low_carry;
+  logic [31:0] partial_level [2];
+  logic [31:0] added_sum;
+  logic [31:0] added_carry;
+  logic [31:0] noise_partial_sum;
+  logic [31:0] noise_partial_carry;
+  logic [31:0] closed_sum;
+  logic [31:0] closed_carry;
+  logic [2:0]  resolve_step;
+  logic        resolve_carry;
+  logic [31:0] noise_sum;
+
+  assign low_carry = 1'((7'(term_sum[5:0]) + 7'(term_carry[5:0])) >> 6);
+
+  always_comb begin
+    {partial_level[1], partial_level[0]} = carry_save(noise_partial_sum, noise_partial_carry, term_sum >> 6);
+    {added_carry, added_sum} = carry_save(partial_level[0], partial_level[1], term_carry >> 6);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      noise_accumulator <= '0;
-    end else if (noise_valid[5]) begin
-      noise_accumulator <= noise_last[5] ? 32'd0 : noise_accumulator + 32'(noise_term);
+      noise_partial_sum <= '0;
+      noise_partial_carry <= '0;
+    end else if (noise_valid[3]) begin
+      noise_partial_sum <= noise_last[3] ? 32'd0 : added_sum;
+      noise_partial_carry <= noise_last[3] ? 32'd0 : (added_carry | 32'(low_carry));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (noise_valid[5] && noise_last[5]) begin
-      noise_sum <= noise_accumulator + 32'(noise_term);
+    if (noise_valid[3] && noise_last[3]) begin
+      closed_sum <= added_sum;
+      closed_carry <= added_carry | 32'(low_carry);
+    end
+  end
+
+  // closed pair added in pieces 10:0, 21:11 and 31:22
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_step <= '0;
+    end else begin
+      resolve_step <= {resolve_step[1:0], noise_valid[3] && noise_last[3]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_step[0]) begin
+      {resolve_carry, noise_sum[10:0]} <= 12'(closed_sum[10:0]) + 12'(closed_carry[10:0]);
+    end
+    if (resolve_step[1]) begin
+      {resolve_carry, noise_sum[21:11]} <= 12'(closed_sum[21:11]) + 12'(closed_carry[21:11]) + 12'(resolve_carry);
+    end
+    if (resolve_step[2]) begin
+      noise_sum[31:22] <= closed_sum[31:22] + closed_carry[31:22] + 10'(resolve_carry);
     end
   end
 

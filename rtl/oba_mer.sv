@@ -63,12 +63,13 @@ module oba_mer (
   input  logic [37:0]  coef_data
 );
 
-  localparam int SLICER_LATENCY = 8;
+  localparam int SLICER_LATENCY = 9;
 
   // minislot control
   typedef enum logic [2:0] {
     IDLE,
     DIFFERENCE,
+    LIMIT,
     CHECK,
     CLOSE,
     OPEN,
@@ -96,7 +97,6 @@ module oba_mer (
   logic [15:0] previous_power;
   logic [7:0]  previous_slope;
   logic [12:0] burst_data;
-  logic [21:0] error_sum;
 
   assign minislot_take = (state == IDLE) && minislot_valid && !reader_busy;
   assign close_ready = drained && !scan_busy && !finalizing && !record_valid;
@@ -115,26 +115,37 @@ module oba_mer (
     end
   end
 
-  // burst close test against the burst's previous minislot
-  logic signed [16:0] power_step;
-  logic signed [8:0]  slope_step;
-  logic [16:0]        power_step_magnitude;
-  logic [8:0]         slope_step_magnitude;
-  logic               close_burst;
+  // Burst close test against the burst's previous minislot. DIFFERENCE registers the power step's
+  // low byte with its borrow and the upper half for either borrow; LIMIT applies the step limits.
+  logic [8:0]  power_low;
+  logic [8:0]  power_high [2];
+  logic [16:0] power_step;
+  logic [8:0]  slope_step;
+  logic [16:0] power_step_magnitude;
+  logic [8:0]  slope_step_magnitude;
+  logic        step_exceeded;
+  logic        close_burst;
 
   always_ff @(posedge clk) begin
     if (state == DIFFERENCE) begin
-      power_step <= 17'($signed(next_power)) - 17'($signed(previous_power));
+      power_low <= {1'b0, next_power[7:0]} - {1'b0, previous_power[7:0]};
+      power_high[0] <= 9'($signed(next_power[15:8])) - 9'($signed(previous_power[15:8]));
+      power_high[1] <= 9'($signed(next_power[15:8])) - 9'($signed(previous_power[15:8])) - 9'd1;
       slope_step <= 9'($signed(next_slope)) - 9'($signed(previous_slope));
     end
   end
 
-  assign power_step_magnitude = power_step[16] ? 17'(-power_step) : 17'(power_step);
-  assign slope_step_magnitude = slope_step[8] ? 9'(-slope_step) : 9'(slope_step);
-  assign close_burst = (next_minislot != burst_last + 6'd1)
-                    || (next_order != burst_order)
-                    || (power_step_magnitude > 17'(power_limit))
-                    || (slope_step_magnitude > 9'(slope_limit));
+  assign power_step = {power_high[power_low[8]], power_low[7:0]};
+  assign power_step_magnitude = power_step[16] ? 17'(-power_step) : power_step;
+  assign slope_step_magnitude = slope_step[8] ? 9'(-slope_step) : slope_step;
+
+  always_ff @(posedge clk) begin
+    if (state == LIMIT) begin
+      step_exceeded <= (power_step_magnitude > 17'(power_limit)) || (slope_step_magnitude > 9'(slope_limit));
+    end
+  end
+
+  assign close_burst = (next_minislot != burst_last + 6'd1) || (next_order != burst_order) || step_exceeded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,6 +163,9 @@ module oba_mer (
           end
         end
         DIFFERENCE: begin
+          state <= LIMIT;
+        end
+        LIMIT: begin
           state <= CHECK;
         end
         CHECK: begin
@@ -278,19 +292,31 @@ module oba_mer (
 
   assign drained = !reader_busy && (in_flight == 5'd0);
 
-  // A burst holds at most 4,096 data entries of at most 512 each, which fits 22 bits.
+  // Error sum EN as a low part, the carry out of its last add and a high part that takes the carry
+  // with the next add. A burst holds at most 4,096 data entries of at most 512 each, so EN fits 22
+  // bits.
+  logic [11:0] error_low;
+  logic        error_carry;
+  logic [9:0]  error_high;
+  logic [12:0] error_low_next;
+
+  assign error_low_next = 13'(error_low) + 13'(slice_error);
+
   always_ff @(posedge clk) begin
     if (state == OPEN) begin
-      error_sum <= '0;
+      error_low <= '0;
+      error_carry <= 1'b0;
+      error_high <= '0;
     end else if (slice_valid[SLICER_LATENCY-1] && slice_data[SLICER_LATENCY-1]) begin
-      error_sum <= error_sum + 22'(slice_error);
+      error_low <= error_low_next[11:0];
+      error_carry <= error_low_next[12];
+      error_high <= error_high + 10'(error_carry);
     end
   end
 
   // closed burst
   logic        close_now;
   logic [21:0] closed_error;
-  logic [12:0] closed_data;
 
   assign close_now = (state == CLOSE) && close_ready;
 
@@ -304,8 +330,7 @@ module oba_mer (
       record_power <= scan_power;
       record_slope <= scan_slope;
       record_shape <= scan_shape;
-      closed_error <= error_sum;
-      closed_data <= burst_data;
+      closed_error <= {error_high + 10'(error_carry), error_low};
     end
   end
 
@@ -328,20 +353,23 @@ module oba_mer (
     endcase
   endfunction
 
-  logic [2:0]         final_step;
-  logic [11:0]        order_energy;
-  logic [18:0]        energy_low;
-  logic [17:0]        energy_high;
+  function automatic logic [47:0] carry_save(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    carry_save = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Schedule: nd x E(k) one multiplier bit a step into a carry-save pair in steps 0 to 11, the pair
+  // added in two pieces in steps 12 and 13, log2q8(EN) from step 1, log2q8 of the signal from step
+  // 14, the ratio in 16, its MER in 17 and 18, and the record in 19.
+  logic [4:0]         final_step;
+  logic [23:0]        multiplicand;
+  logic [11:0]        multiplier;
+  logic [23:0]        product_sum;
+  logic [23:0]        product_carry;
+  logic               signal_carry;
   logic [23:0]        signal_energy;
   logic [27:0]        log2_input;
-  logic signed [15:0] log2_result;
-  logic signed [15:0] log_signal;
-  logic signed [16:0] log_ratio;
-  logic signed [26:0] scaled_high;
-  logic signed [26:0] scaled_low;
-  logic signed [26:0] scaled;
-
-  assign order_energy = energy(record_order);
+  logic [12:0]        log_error;
+  logic               error_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,8 +381,8 @@ module oba_mer (
         finalizing <= 1'b1;
         final_step <= '0;
       end else if (finalizing) begin
-        final_step <= final_step + 3'd1;
-        if (final_step == 3'd5) begin
+        final_step <= final_step + 5'd1;
+        if (final_step == 5'd19) begin
           finalizing <= 1'b0;
           record_valid <= 1'b1;
         end
@@ -365,44 +393,97 @@ module oba_mer (
     end
   end
 
+  // signal energy nd x E(k), below 2^24
   always_ff @(posedge clk) begin
-    energy_low <= closed_data * order_energy[5:0];
-    energy_high <= 18'(closed_data * order_energy[11:6]);
-    signal_energy <= 24'(energy_low) + {energy_high, 6'd0};
+    if (close_now) begin
+      multiplicand <= 24'(burst_data);
+      multiplier <= energy(burst_order);
+      product_sum <= '0;
+      product_carry <= '0;
+    end else if (finalizing && (final_step < 5'd12)) begin
+      multiplicand <= multiplicand << 1;
+      multiplier <= multiplier >> 1;
+      {product_carry, product_sum} <= carry_save(product_sum, product_carry, multiplier[0] ? multiplicand : 24'd0);
+    end
   end
 
-  assign log2_input = (final_step == 3'd2) ? {signal_energy, 4'd0} : 28'(closed_error);
+  always_ff @(posedge clk) begin
+    if (final_step == 5'd12) begin
+      {signal_carry, signal_energy[11:0]} <= 13'(product_sum[11:0]) + 13'(product_carry[11:0]);
+    end
+    if (final_step == 5'd13) begin
+      signal_energy[23:12] <= product_sum[23:12] + product_carry[23:12] + 12'(signal_carry);
+    end
+  end
 
-  oba_log2 #(.WIDTH(28)) u_log2 (
-    .value  (log2_input),
-    .log    (log2_result)
+  // shared log2q8, two cycles
+  logic [12:0] log2_result;
+  logic        log2_zero;
+
+  assign log2_input = (final_step == 5'd14) ? {signal_energy, 4'd0} : 28'(closed_error);
+
+  oba_log2_staged #(.WIDTH(28)) u_log2 (
+    .clk   (clk),
+    .value (log2_input),
+    .log   (log2_result),
+    .zero  (log2_zero)
   );
 
+  // Each add is registered as its low eight bits with their carry and the upper half for either
+  // carry, and joined in the next step, so the carry chains stay eight bits long.
+  typedef struct packed {
+    logic [8:0] low;
+    logic [6:0] high_0;
+    logic [6:0] high_1;
+  } split_t;
+
+  function automatic split_t split_sum(input logic [14:0] a, input logic [14:0] b, input logic carry_in);
+    split_sum.low = {1'b0, a[7:0]} + {1'b0, b[7:0]} + 9'(carry_in);
+    split_sum.high_0 = a[14:8] + b[14:8];
+    split_sum.high_1 = a[14:8] + b[14:8] + 7'd1;
+  endfunction
+
+  function automatic logic [14:0] joined(input split_t value);
+    joined = {value.low[8] ? value.high_1 : value.high_0, value.low[7:0]};
+  endfunction
+
+  // Where the MER is not 0 or 0x7FFF, both logarithms lie in [0, 7156], so r fits 14 bits.
+  // (r x 771) >> 8 is 3 r + ((3 r) >> 8), at most 21,551 for r >= 0, so the upper clamp never acts.
+  split_t      log_ratio;
+  logic [14:0] ratio;
+  split_t      tripled;
+  logic [14:0] triple;
+  split_t      scaled;
+
+  assign ratio = joined(log_ratio);
+  assign triple = joined(tripled);
+
   always_ff @(posedge clk) begin
-    if (final_step == 3'd2) begin
-      log_signal <= log2_result;
+    if (final_step == 5'd3) begin
+      log_error <= log2_result;
+      error_zero <= log2_zero;
     end
-    if (final_step == 3'd3) begin
-      log_ratio <= 17'(log_signal) - 17'(log2_result);
+    if (final_step == 5'd16) begin
+      log_ratio <= split_sum(15'(log2_result), ~15'(log_error), 1'b1);
     end
-    scaled_high <= (27'(log_ratio) <<< 9) + (27'(log_ratio) <<< 8);
-    scaled_low <= (27'(log_ratio) <<< 1) + 27'(log_ratio);
+    if (final_step == 5'd17) begin
+      tripled <= split_sum(ratio, {ratio[13:0], 1'b0}, 1'b0);
+    end
+    if (final_step == 5'd18) begin
+      scaled <= split_sum(triple, triple >> 8, 1'b0);
+    end
   end
 
-  assign scaled = (scaled_high + scaled_low) >>> 8;
-
   always_ff @(posedge clk) begin
-    if (finalizing && (final_step == 3'd5)) begin
+    if (finalizing && (final_step == 5'd19)) begin
       if (record_order == 4'd0) begin
         record_mer <= 16'd0;
-      end else if (closed_error == 22'd0) begin
+      end else if (error_zero) begin
         record_mer <= 16'h7fff;
-      end else if (scaled < 0) begin
+      end else if (ratio[13]) begin
         record_mer <= 16'd0;
-      end else if (scaled > 27'sh7ffe) begin
-        record_mer <= 16'h7ffe;
       end else begin
-        record_mer <= 16'(scaled);
+        record_mer <= 16'(joined(scaled));
       end
     end
   end
