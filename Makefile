@@ -25,7 +25,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/sdc/oba_flow.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/outline.tcl flow/scripts/scan_flops.tcl \
 	flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc
+PLACE_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
 
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
@@ -50,24 +50,32 @@ $(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_IN
 $(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # checks on the placed design
+# The checks read the detailed placement, or with PLACED_STAGE=global the global one (as CI does).
+PLACED_STAGE ?= detailed
+PLACED_ODB = $(if $(filter global,$(PLACED_STAGE)),$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_place.odb)
+PLACED_TARGET = $(if $(filter global,$(PLACED_STAGE)),place-global,place)
+
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py -- \
-	--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb
+	--synth $(RESULTS)/1_synth.odb --placed $(PLACED_ODB)
 
 .PHONY: early check-floorplan check-floorplan-fails
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+early: $(PLACED_TARGET)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-check-floorplan: place
+check-floorplan: $(PLACED_TARGET)
 	$(CHECK_FLOORPLAN) --config flow/config.mk
 
-# The check must fail on a configuration with signals up to M8, and on the
-# coefficient memory moved 5 um off the east core edge.
-check-floorplan-fails: place
+# The check must fail on a configuration with signals up to M8, on the
+# coefficient memory moved 5 um off the east core edge, and on a macro's VDD pin
+# taken off its net.
+check-floorplan-fails: $(PLACED_TARGET)
 	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/config_m8.mk
 	if $(CHECK_FLOORPLAN) --config $(BUILD)/config_m8.mk > $(BUILD)/check_m8.log; then exit 1; fi
 	grep "MISS  layers:signal_top" $(BUILD)/check_m8.log
 	if $(CHECK_FLOORPLAN) --config flow/config.mk --move-macro u_estimator.u_coef_ram.u_macro -5 > $(BUILD)/check_moved.log; then exit 1; fi
 	grep "MISS  macros:east_column/u_estimator.u_coef_ram.u_macro" $(BUILD)/check_moved.log
+	if $(CHECK_FLOORPLAN) --config flow/config.mk --disconnect-supply u_estimator.u_coef_ram.u_macro > $(BUILD)/check_supply.log; then exit 1; fi
+	grep "MISS  grid:supply_pins" $(BUILD)/check_supply.log
 
 # flow tools on the current database
 .PHONY: orfs-%

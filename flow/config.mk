@@ -57,6 +57,10 @@ export PDN_TCL = $(OBA_FLOW)/scripts/pdn.tcl
 # placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# cells added by placement and its repairs join the supplies
+export POST_GLOBAL_PLACE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
+export POST_RESIZE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -40,3 +40,16 @@ pulse-fault:
 
 signoff-function:
 	signoff run signoff/oba.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+# Continuous integration: the function checks and the flow through global placement run side by side.
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	@echo "ci: 2 passed, 0 failed"
+
+ci-function: model-test bench pulse pulse-fault
+	signoff run signoff/oba.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+ci-flow:
+	$(MAKE) --no-print-directory place-global NUM_CORES=8
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails early PLACED_STAGE=global NUM_CORES=8

@@ -287,6 +287,21 @@ def origin(iterm):
     return None, None
 
 
+def supplies(block):
+    # Every supply pin of every placed cell and macro must sit on a net of its kind.
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{name_of(inst)}/{iterm.getMTerm().getName()}")
+    check(not loose, "grid:supply_pins", f"{len(loose)} supply pins off their supply net" +
+          (f", first {loose[0]}" if loose else ""))
+
+
 def scan(block):
     flops = [inst for inst in block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
     plain = [name_of(inst) for inst in block.getInsts()
@@ -330,6 +345,8 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--move-macro", nargs=2, metavar=("NAME", "UM"),
                         help="move one macro east before checking, to see the check fail")
+    parser.add_argument("--disconnect-supply", metavar="NAME",
+                        help="take one macro's VDD pin off its net before checking, to see the check fail")
     arguments = parser.parse_args([argument for argument in sys.argv[1:] if argument != "--"])
 
     settings = read_config(arguments.config)
@@ -338,6 +355,9 @@ def main():
     macros(block, core, settings, arguments.move_macro)
     pins(block, core)
     layers(block, settings)
+    if arguments.disconnect_supply:
+        block.findInst(arguments.disconnect_supply).findITerm("VDD").disconnect()
+    supplies(block)
     scan(block)
 
     print(f"check_floorplan: {len(misses)} missed" if misses else "check_floorplan: all targets met")
