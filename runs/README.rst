@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Figures are the flow's own reports at the stage reached: WNS and TNS for
+clk_core at the slow corner with 5% derate (ps), hold WNS at the fast corner (ps), global-route overflow, DRC count, and
+the standard-cell area (um2, macros excluded). A dash means the stage was not reached. Each run has its record beside
+this file.
+
+===== =================================== ============ ========== ============ ========= ========== ===== ===========
+Run   What                                Stage        WNS        TNS          Hold WNS  Overflow   DRC   Cell area
+===== =================================== ============ ========== ============ ========= ========== ===== ===========
+r01   First synthesis, SLICERS 4 and 2    synthesis    -          -            -         -          -     13,400
+r02   First placement at 1.125 GHz        placement    -21.9      -743.7       -         -          -     15,757
+r03   Mutants with the stress run         bench        -          -            -         -          -     -
+===== =================================== ============ ========== ============ ========= ========== ===== ===========
