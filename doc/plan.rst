@@ -417,3 +417,66 @@ Stream outputs come from flops at their pins, and res_tready goes straight into 
 in an 889 ps period leaves no room for logic. The output budget leaves 889 - 400 - 25 = 464 ps from the clock port to
 valid data, which must hold the insertion delay and the flop's clock-to-Q, so the stream flops take an early branch of
 the clk_core tree (at most about 290 ps of insertion) and SLVT flops and buffers.
+
+Floorplan
+---------
+
+The outline is 2:1, width to height, sized so that the synthesized cell area plus the macro area is 53% of the core.
+With 16,894 um2 of macros and 14,261 um2 of synthesized cells (run r02) the core is 342.954 x 171.450 um inside a die
+of 347.274 x 173.610 um. The floorplan check (scripts/check_floorplan.py) holds every placed database to the rules
+below.
+
+================================== ===================================================================================
+Region                             Content
+================================== ===================================================================================
+North edge                         The frame store, eight 256 x 128 macros in four pairs, backs abutted, each pair's
+                                   pins facing a 20 um channel that holds their buffers; bank 0 west, bank 1 east.
+                                   Macros are placed R0 and MY so that the read-data pins sit at the channels' south
+                                   ends, next to the bank mux below the row.
+East edge                          Modem table, coefficient memory and the two error-sum memories, abutted from the
+                                   north-east corner, pins facing west.
+South-west                         The six clk_fe-side macros (four energy, two FIFO) in two columns of three, pins
+                                   facing a shared 20 um channel.
+West strip                         Clock controllers and reset synchronizers at their pins.
+Below the frame store              Ingest beside the clk_fe macros, the FIFO read stages and detector towards the
+                                   frame store, estimator and analysis in the centre and south-east, and the stream's
+                                   output flops at their pins.
+================================== ===================================================================================
+
+Macros sit flush with a core edge or at least 14 um from it, so that tap rows fit. Soft blockages keep cells out of
+the first 10 um of each channel's open end, where global routing would otherwise overflow.
+
+Pins: fe_valid and fe_data[0] to [47] run west to east along the south edge in bit order, the stream east of them on
+the same edge; clocks (clk_core at the middle of the west edge), resets, the register port and test controls on the
+west; the scan chains on the east, below the macro column. Signals use M1 to M7. The grid has M1 and M2 rails, M5
+straps over the macros (whose supply pins are M4 stripes), and M8 and M9 straps fed from bumps on a 50 um pitch per
+rail.
+
+Sizes and margins
+-----------------
+
+============================================ ======================================================================
+Quantity                                     Derivation
+============================================ ======================================================================
+Window bank                                  64 minislots x 8 subcarriers x 8 symbols = 4,096 entries = 1,024
+                                             words of 128 bits = four 256 x 128 macros
+Energy slots                                 7 channels x 240 minislots = 1,680 slots of 32 bits, two a word, 840
+                                             words of the four 256 x 64 macros' 1,024
+Pilot energy                                 (2 x 8192^2) >> 6 = 2^21 a sample; 16 pilots a segment in 26 bits;
+                                             36 symbols a frame in 31 bits
+Error sums                                   (2 x 127^2) >> 6 = 504 a sample; 576 data entries a minislot give
+                                             under 2^19 in 21 bits; two 128-bit words a minislot, 64 minislots in
+                                             128 words of the two 128 x 64 macros
+Engine time                                  12 / SLICERS cycles an entry: at SLICERS = 2, 24,576 cycles for 4,096
+                                             entries, plus fill and drain (measured 24,905, 49,810 slicer-cycles
+                                             against the 53,000 limit)
+Shortest frame                               6 x (2,048 + 96) samples at 102.4 MHz = 125.6 us, five times a full
+                                             bank's 22.1 us
+Detector rate                                one record per 5 clk_core cycles against at most one per 11 arriving
+clk_core stage                               888.9 - 25 (uncertainty) - 44 (5% derate) - 115 (clock-to-Q) - 30
+                                             (setup) = about 675 ps of logic and wire
+Stream output                                888.9 - 400 - 25 = 464 ps from the clock port, for insertion and
+                                             clock-to-Q: an early branch of at most about 290 ps
+Scan chains                                  about 21,600 scan flops in 52 chains of at most 450, none crossing a
+                                             domain
+============================================ ======================================================================
