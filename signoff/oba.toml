@@ -68,3 +68,9 @@ output_ns = [0.0, 2.0]
 mode = "func"
 sources.VDD = [["M9", 20.110, 36.265], ["M9", 70.110, 36.265], ["M9", 120.110, 36.265], ["M9", 170.110, 36.265], ["M9", 220.110, 36.265], ["M9", 270.110, 36.265], ["M9", 320.110, 36.265], ["M9", 20.110, 86.265], ["M9", 70.110, 86.265], ["M9", 120.110, 86.265], ["M9", 170.110, 86.265], ["M9", 220.110, 86.265], ["M9", 270.110, 86.265], ["M9", 320.110, 86.265], ["M9", 20.110, 136.265], ["M9", 70.110, 136.265], ["M9", 120.110, 136.265], ["M9", 170.110, 136.265], ["M9", 220.110, 136.265], ["M9", 270.110, 136.265], ["M9", 320.110, 136.265]]
 sources.VSS = [["M9", 57.610, 11.265], ["M9", 107.610, 11.265], ["M9", 157.610, 11.265], ["M9", 207.610, 11.265], ["M9", 257.610, 11.265], ["M9", 307.610, 11.265], ["M9", 57.610, 61.265], ["M9", 107.610, 61.265], ["M9", 157.610, 61.265], ["M9", 207.610, 61.265], ["M9", 257.610, 61.265], ["M9", 307.610, 61.265], ["M9", 57.610, 111.265], ["M9", 107.610, 111.265], ["M9", 157.610, 111.265], ["M9", 207.610, 111.265], ["M9", 257.610, 111.265], ["M9", 307.610, 111.265]]
+
+# The controllers' pulse simulation must fail on a controller that passes three capture pulses.
+[[fault]]
+patch = "tests/faults/clock_ctrl_extra_pulse.patch"
+command = "make -C tests/pulse pulse"
+says = "PULSE FAIL"
