@@ -72,5 +72,5 @@ sources.VSS = [["M9", 57.610, 11.265], ["M9", 107.610, 11.265], ["M9", 157.610, 
 # The controllers' pulse simulation must fail on a controller that passes three capture pulses.
 [[fault]]
 patch = "tests/faults/clock_ctrl_extra_pulse.patch"
-command = "make -C tests/pulse pulse"
+command = "make -s -C tests/pulse pulse"
 says = "PULSE FAIL"

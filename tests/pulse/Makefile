@@ -4,6 +4,7 @@ ROOT := ../..
 OUT ?= $(ROOT)/build/pulse
 RTL_DIR ?= $(ROOT)/rtl
 
+FLOW_HOME ?= /opt/orfs/flow
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
               $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v \
