@@ -1,4 +1,7 @@
 // Equalizer, latency 5: in_valid, in_i, in_q, coefficient (64-bit word) in; out_valid, out_i (yI), out_q (yQ) out.
+// pI = i cI - q cQ and pQ = i cQ + q cI are each a sum of radix-4 Booth partial products of both coefficients,
+// reduced by carry-save adders over the first two stages and added in three carry-select segments over the next two.
+// The last stage shifts by sh and saturates.
 module oba_equalizer (
   input  logic               clk,
   input  logic               rst_n,
@@ -11,73 +14,83 @@ module oba_equalizer (
   output logic signed [13:0] out_q
 );
 
-  // Each 14 x 16 product x c is split as x = xh 2^7 + xl and c = ch 2^8 + cl, with xh and ch signed and xl and cl
-  // unsigned, so no partial product is larger than 8 x 9. Products 0 to 3 are i cI, q cQ, i cQ and q cI.
+  // Each partial product d x of a Booth digit d in -2 to 2 is a 16-bit word w with d x = w - 2^15 + n, where n is the
+  // digit's negation bit. The -2^15 terms of all 16 rows of a sum are gathered in one constant, whose low half is
+  // zero and carries the negation bits of the first product.
+  localparam logic [31:0] ROW_OFFSETS = 32'hAAAB_0000;
 
-  logic signed [13:0] operand_x [4];
-  logic signed [15:0] operand_c [4];
+  // Booth digits of both coefficients
+  logic [7:0] digit_one [2];
+  logic [7:0] digit_two [2];
+  logic [7:0] digit_negative [2];
 
-  assign operand_x[0] = in_i;
-  assign operand_x[1] = in_q;
-  assign operand_x[2] = in_i;
-  assign operand_x[3] = in_q;
-  assign operand_c[0] = coefficient[15:0];
-  assign operand_c[1] = coefficient[31:16];
-  assign operand_c[2] = coefficient[31:16];
-  assign operand_c[3] = coefficient[15:0];
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        digit_one[c][k] = coefficient[16*c+2*k] ^ (k == 0 ? 1'b0 : coefficient[16*c+2*k-1]);
+        digit_two[c][k] = booth_two(coefficient[16*c+2*k+:2], k == 0 ? 1'b0 : coefficient[16*c+2*k-1]);
+        digit_negative[c][k] = coefficient[16*c+2*k+1];
+      end
+    end
+  end
 
-  // stage 1: partial products
-  logic signed [14:0] product_hh [4];
-  logic signed [15:0] product_hl [4];
-  logic signed [15:0] product_lh [4];
-  logic [14:0]        product_ll [4];
-  logic [5:0]         shift_1;
+  // Rows of pI (i by cI, q by -cQ) and pQ (i by cQ, q by cI); the sign of -cQ's digits is inverted.
+  logic [17:0][31:0] real_rows;
+  logic [17:0][31:0] imag_rows;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      real_rows[k] = 32'(partial_row(in_i, digit_one[0][k], digit_two[0][k], digit_negative[0][k])) << (2 * k);
+      real_rows[8+k] = 32'(partial_row(in_q, digit_one[1][k], digit_two[1][k], !digit_negative[1][k])) << (2 * k);
+      imag_rows[k] = 32'(partial_row(in_i, digit_one[1][k], digit_two[1][k], digit_negative[1][k])) << (2 * k);
+      imag_rows[8+k] = 32'(partial_row(in_q, digit_one[0][k], digit_two[0][k], digit_negative[0][k])) << (2 * k);
+    end
+    real_rows[16] = ROW_OFFSETS | 32'(spread(digit_negative[0]));
+    real_rows[17] = 32'(spread(~digit_negative[1]));
+    imag_rows[16] = ROW_OFFSETS | 32'(spread(digit_negative[1]));
+    imag_rows[17] = 32'(spread(digit_negative[0]));
+  end
+
+  // stage 1: partial products, reduced from 18 rows to 4
+  logic [3:0][31:0] real_1;
+  logic [3:0][31:0] imag_1;
+  logic [5:0]       shift_1;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      product_hh[p] <= $signed(operand_x[p][13:7]) * $signed(operand_c[p][15:8]);
-      product_hl[p] <= $signed(operand_x[p][13:7]) * $signed({1'b0, operand_c[p][7:0]});
-      product_lh[p] <= $signed({1'b0, operand_x[p][6:0]}) * $signed(operand_c[p][15:8]);
-      product_ll[p] <= operand_x[p][6:0] * operand_c[p][7:0];
-    end
+    real_1 <= reduce_18_to_4(real_rows);
+    imag_1 <= reduce_18_to_4(imag_rows);
     shift_1 <= coefficient[37:32];
   end
 
-  // stage 2: pI = i cI - q cQ and pQ = i cQ + q cI, by partial product
-  logic signed [15:0] real_hh;
-  logic signed [16:0] real_hl;
-  logic signed [16:0] real_lh;
-  logic signed [16:0] real_ll;
-  logic signed [15:0] imag_hh;
-  logic signed [16:0] imag_hl;
-  logic signed [16:0] imag_lh;
-  logic signed [16:0] imag_ll;
-  logic [5:0]         shift_2;
+  // stage 2: from 4 rows to 2
+  logic [1:0][31:0] real_2;
+  logic [1:0][31:0] imag_2;
+  logic [5:0]       shift_2;
 
   always_ff @(posedge clk) begin
-    real_hh <= product_hh[0] - product_hh[1];
-    real_hl <= product_hl[0] - product_hl[1];
-    real_lh <= product_lh[0] - product_lh[1];
-    real_ll <= $signed({2'b00, product_ll[0]}) - $signed({2'b00, product_ll[1]});
-    imag_hh <= product_hh[2] + product_hh[3];
-    imag_hl <= product_hl[2] + product_hl[3];
-    imag_lh <= product_lh[2] + product_lh[3];
-    imag_ll <= $signed({2'b00, product_ll[2]}) + $signed({2'b00, product_ll[3]});
+    real_2 <= reduce_4_to_2(real_1);
+    imag_2 <= reduce_4_to_2(imag_1);
     shift_2 <= shift_1;
   end
 
-  // stage 3: outer and middle terms
-  logic signed [30:0] real_outer;
-  logic signed [24:0] real_middle;
-  logic signed [30:0] imag_outer;
-  logic signed [24:0] imag_middle;
-  logic [5:0]         shift_3;
+  // stage 3: segments 10:0, 21:11 and 31:22, the upper two for both carries in
+  logic [11:0] real_low;
+  logic [11:0] real_middle [2];
+  logic [9:0]  real_high [2];
+  logic [11:0] imag_low;
+  logic [11:0] imag_middle [2];
+  logic [9:0]  imag_high [2];
+  logic [5:0]  shift_3;
 
   always_ff @(posedge clk) begin
-    real_outer <= (31'(real_hh) <<< 15) + 31'(real_ll);
-    real_middle <= (25'(real_hl) <<< 7) + (25'(real_lh) <<< 8);
-    imag_outer <= (31'(imag_hh) <<< 15) + 31'(imag_ll);
-    imag_middle <= (25'(imag_hl) <<< 7) + (25'(imag_lh) <<< 8);
+    real_low <= 12'(real_2[0][10:0]) + 12'(real_2[1][10:0]);
+    imag_low <= 12'(imag_2[0][10:0]) + 12'(imag_2[1][10:0]);
+    for (int c = 0; c < 2; c++) begin
+      real_middle[c] <= 12'(real_2[0][21:11]) + 12'(real_2[1][21:11]) + 12'(c);
+      real_high[c] <= real_2[0][31:22] + real_2[1][31:22] + 10'(c);
+      imag_middle[c] <= 12'(imag_2[0][21:11]) + 12'(imag_2[1][21:11]) + 12'(c);
+      imag_high[c] <= imag_2[0][31:22] + imag_2[1][31:22] + 10'(c);
+    end
     shift_3 <= shift_2;
   end
 
@@ -85,10 +98,15 @@ module oba_equalizer (
   logic signed [30:0] real_sum;
   logic signed [30:0] imag_sum;
   logic [5:0]         shift_4;
+  logic [11:0]        real_middle_sum;
+  logic [11:0]        imag_middle_sum;
+
+  assign real_middle_sum = real_middle[real_low[11]];
+  assign imag_middle_sum = imag_middle[imag_low[11]];
 
   always_ff @(posedge clk) begin
-    real_sum <= real_outer + 31'(real_middle);
-    imag_sum <= imag_outer + 31'(imag_middle);
+    real_sum <= 31'({real_high[real_middle_sum[11]], real_middle_sum[10:0], real_low[10:0]});
+    imag_sum <= 31'({imag_high[imag_middle_sum[11]], imag_middle_sum[10:0], imag_low[10:0]});
     shift_4 <= shift_3;
   end
 
@@ -116,6 +134,75 @@ module oba_equalizer (
       out_valid <= valid_pipe[3];
     end
   end
+
+  // d x for one Booth digit, as the word w with its top bit inverted (w - 2^15 + n is d x)
+  function automatic logic [15:0] partial_row(input logic signed [13:0] x, input logic one, input logic two,
+                                              input logic negative);
+    logic [15:0] wide;
+    logic [15:0] selected;
+    wide = 16'(x);
+    selected = ({16{one}} & wide) | ({16{two}} & {wide[14:0], 1'b0});
+    partial_row = (selected ^ {16{negative}}) ^ 16'h8000;
+  endfunction
+
+  function automatic logic booth_two(input logic [1:0] pair, input logic below);
+    return (pair[1] && !pair[0] && !below) || (!pair[1] && pair[0] && below);
+  endfunction
+
+  // digit k's negation bit at bit 2k, its weight 4^k
+  function automatic logic [15:0] spread(input logic [7:0] negative);
+    logic [15:0] bits;
+    bits = '0;
+    for (int k = 0; k < 8; k++) begin
+      bits[2*k] = negative[k];
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [31:0] carry_save_sum(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] carry_save_carry(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // 18 rows to 12, 8, 6 and 4, keeping each level's leftover rows for the next
+  function automatic logic [3:0][31:0] reduce_18_to_4(input logic [17:0][31:0] rows);
+    logic [11:0][31:0] level_1;
+    logic [7:0][31:0]  level_2;
+    logic [5:0][31:0]  level_3;
+    logic [3:0][31:0]  result;
+    for (int g = 0; g < 6; g++) begin
+      level_1[2*g] = carry_save_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      level_1[2*g+1] = carry_save_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      level_2[2*g] = carry_save_sum(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+      level_2[2*g+1] = carry_save_carry(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      level_3[2*g] = carry_save_sum(level_2[3*g], level_2[3*g+1], level_2[3*g+2]);
+      level_3[2*g+1] = carry_save_carry(level_2[3*g], level_2[3*g+1], level_2[3*g+2]);
+    end
+    level_3[4] = level_2[6];
+    level_3[5] = level_2[7];
+    for (int g = 0; g < 2; g++) begin
+      result[2*g] = carry_save_sum(level_3[3*g], level_3[3*g+1], level_3[3*g+2]);
+      result[2*g+1] = carry_save_carry(level_3[3*g], level_3[3*g+1], level_3[3*g+2]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0][31:0] reduce_4_to_2(input logic [3:0][31:0] rows);
+    logic [1:0][31:0] level_1;
+    logic [1:0][31:0] result;
+    level_1[0] = carry_save_sum(rows[0], rows[1], rows[2]);
+    level_1[1] = carry_save_carry(rows[0], rows[1], rows[2]);
+    result[0] = carry_save_sum(level_1[0], level_1[1], rows[3]);
+    result[1] = carry_save_carry(level_1[0], level_1[1], rows[3]);
+    return result;
+  endfunction
 
   function automatic logic signed [13:0] saturate(input logic signed [30:0] value);
     if (value > 31'sd8191) begin

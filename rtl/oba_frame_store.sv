@@ -86,6 +86,7 @@ module oba_frame_store
   logic        fill_bank;
   logic [11:0] fill_count;
   logic [15:0] fill_target;
+  logic        fill_last;
   logic        first_pending;
   logic        filling;
   logic        first_bad;
@@ -95,7 +96,7 @@ module oba_frame_store
   assign filling = state[fill_bank] == FILLING;
   assign first_bad = data_take && filling && first_pending && !fifo_data[28];
   assign data_write = data_take && filling && !first_bad;
-  assign fill_complete = data_write && 16'(fill_count) + 16'd1 == fill_target;
+  assign fill_complete = data_write && fill_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,16 +116,37 @@ module oba_frame_store
     end
   end
 
-  // Ne / 2 FIFO words: w x Kc x W / 2
-  logic [12:0] fill_product;
-
-  assign fill_product = 13'(geometry[fill_bank].count) * 13'(geometry[fill_bank].symbols);
+  // Ne / 2 FIFO words: w x Kc x W / 2, per bank from two partial products, then for the filling bank. The target
+  // is a multiple of four and is valid from the third cycle after the header, in time for the earliest last word.
+  logic [9:0]  fill_partial [2][2];
+  logic [12:0] fill_product [2];
+  logic        fill_wide [2];
 
   always_ff @(posedge clk) begin
-    if (geometry[fill_bank].wide) begin
-      fill_target <= {fill_product, 3'b000};
+    for (int b = 0; b < 2; b++) begin
+      fill_partial[b][0] <= 10'(geometry[b].count) * 10'(geometry[b].symbols[2:0]);
+      fill_partial[b][1] <= 10'(geometry[b].count) * 10'(geometry[b].symbols[5:3]);
+      fill_product[b] <= 13'(fill_partial[b][0]) + {fill_partial[b][1], 3'b000};
+      fill_wide[b] <= geometry[b].wide;
+    end
+  end
+
+  always_comb begin
+    if (fill_wide[fill_bank]) begin
+      fill_target = {fill_product[fill_bank], 3'b000};
     end else begin
-      fill_target <= {1'b0, fill_product, 2'b00};
+      fill_target = {1'b0, fill_product[fill_bank], 2'b00};
+    end
+  end
+
+  // last word of the frame, one cycle ahead of the count
+  always_ff @(posedge clk) begin
+    if (header_accept != 2'b00) begin
+      fill_last <= 1'b0;
+    end else if (data_write) begin
+      fill_last <= 16'(fill_count) + 16'd2 == fill_target;
+    end else begin
+      fill_last <= 16'(fill_count) + 16'd1 == fill_target;
     end
   end
 
@@ -173,6 +195,22 @@ module oba_frame_store
     end
   end
 
+  // whether the held event is for bank 0's channel and frame, registered from the next values of both
+  logic [2:0] next_channel;
+  logic [7:0] next_frame;
+  logic       same_window;
+
+  assign next_channel = event_valid ? event_data.channel : event_held.channel;
+  assign next_frame = event_valid ? event_data.frame : event_held.frame;
+
+  always_ff @(posedge clk) begin
+    if (header_accept[0]) begin
+      same_window <= next_channel == fifo_data[2:0] && next_frame == fifo_data[39:32];
+    end else begin
+      same_window <= next_channel == geometry[0].channel && next_frame == geometry[0].frame;
+    end
+  end
+
   logic [1:0] event_match;
   logic [1:0] same_frame;
   logic [1:0] later_frame;
@@ -199,13 +237,22 @@ module oba_frame_store
     end
   end
 
-  // Window occupancy: map bits a to a + w - 1. One shifter serves both banks, set by the bank that takes the map,
-  // because both banks never hold the same channel and frame.
-  logic [7:0]   map_start;
+  // Window occupancy: map bits a to a + w - 1. One shifter serves both banks, set by the live bank with the event's
+  // channel and frame, because both banks never hold the same channel and frame. The shift by the upper four bits of
+  // a is registered; the rest of the shift and the write follow a cycle after the map is taken, still before the
+  // bank can be presented to analysis.
+  logic         map_bank;
+  logic         map_bank_held;
+  logic [3:0]   map_start_high;
+  logic [3:0]   map_start_low;
+  logic [78:0]  map_held;
+  logic [1:0]   map_write;
   logic [63:0]  map_shifted;
   logic [63:0]  window_map [2];
 
-  assign map_start = gives_map[0] ? geometry[0].start : geometry[1].start;
+  assign map_bank = !((state[0] == FILLING || state[0] == WAITING) && same_window);
+  assign map_start_high = map_bank ? geometry[1].start[7:4] : geometry[0].start[7:4];
+  assign map_start_low = map_bank_held ? geometry[1].start[3:0] : geometry[0].start[3:0];
 
   // shift by the high bits first, so that each step keeps only the bits that can still reach the window
   logic [190:0] map_by_128;
@@ -216,14 +263,28 @@ module oba_frame_store
   logic [66:0]  map_by_4;
   logic [64:0]  map_by_2;
 
-  assign map_by_128 = map_start[7] ? {79'b0, event_held.map[239:128]} : event_held.map[190:0];
-  assign map_by_64 = map_start[6] ? map_by_128[190:64] : map_by_128[126:0];
-  assign map_by_32 = map_start[5] ? map_by_64[126:32] : map_by_64[94:0];
-  assign map_by_16 = map_start[4] ? map_by_32[94:16] : map_by_32[78:0];
-  assign map_by_8 = map_start[3] ? map_by_16[78:8] : map_by_16[70:0];
-  assign map_by_4 = map_start[2] ? map_by_8[70:4] : map_by_8[66:0];
-  assign map_by_2 = map_start[1] ? map_by_4[66:2] : map_by_4[64:0];
-  assign map_shifted = map_start[0] ? map_by_2[64:1] : map_by_2[63:0];
+  assign map_by_128 = map_start_high[3] ? {79'b0, event_held.map[239:128]} : event_held.map[190:0];
+  assign map_by_64 = map_start_high[2] ? map_by_128[190:64] : map_by_128[126:0];
+  assign map_by_32 = map_start_high[1] ? map_by_64[126:32] : map_by_64[94:0];
+  assign map_by_16 = map_start_high[0] ? map_by_32[94:16] : map_by_32[78:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_write <= 2'b00;
+    end else begin
+      map_write <= gives_map;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_bank_held <= map_bank;
+    map_held <= map_by_16;
+  end
+
+  assign map_by_8 = map_start_low[3] ? map_held[78:8] : map_held[70:0];
+  assign map_by_4 = map_start_low[2] ? map_by_8[70:4] : map_by_8[66:0];
+  assign map_by_2 = map_start_low[1] ? map_by_4[66:2] : map_by_4[64:0];
+  assign map_shifted = map_start_low[0] ? map_by_2[64:1] : map_by_2[63:0];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -328,7 +389,7 @@ module oba_frame_store
         has_map[b] <= has_map_next[b];
         doomed[b] <= doomed_next[b];
       end
-      if (gives_map[b]) begin
+      if (map_write[b]) begin
         geometry[b].occupied <= window_map[b];
       end
     end
@@ -368,14 +429,48 @@ module oba_frame_store
   assign bank_ready = selected && state[current] == READY;
   assign bank_header = geometry[current];
 
-  // discard counters
+  // Discard counters, a cycle behind the discards. Each counts in two halves, and the upper half steps when the lower
+  // half wraps. The lower half steps by at most two, so it can wrap only in the cycle after it was at least 0xFFFC,
+  // which is kept in a flag; it then wraps if it is 0xFFFE or 0xFFFF and the step reaches past 0xFFFF.
+  logic [1:0] partial_step;
+  logic [1:0] orphan_step;
+  logic       partial_near;
+  logic       orphan_near;
+  logic       partial_wrap;
+  logic       orphan_wrap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_step <= '0;
+      orphan_step <= '0;
+      partial_near <= 1'b0;
+      orphan_near <= 1'b0;
+    end else begin
+      partial_step <= 2'(partial_discard[0]) + 2'(partial_discard[1]);
+      orphan_step <= 2'(orphan_discard[0]) + 2'(orphan_discard[1]);
+      partial_near <= &partial_count[15:2];
+      orphan_near <= &orphaned_count[15:2];
+    end
+  end
+
+  assign partial_wrap = partial_near && partial_count[15] && partial_count[1]
+                        && (partial_count[0] ? partial_step != 2'd0 : partial_step[1]);
+  assign orphan_wrap = orphan_near && orphaned_count[15] && orphaned_count[1]
+                       && (orphaned_count[0] ? orphan_step != 2'd0 : orphan_step[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_count <= '0;
       orphaned_count <= '0;
     end else begin
-      partial_count <= partial_count + 32'(partial_discard[0]) + 32'(partial_discard[1]);
-      orphaned_count <= orphaned_count + 32'(orphan_discard[0]) + 32'(orphan_discard[1]);
+      partial_count[15:0] <= partial_count[15:0] + 16'(partial_step);
+      orphaned_count[15:0] <= orphaned_count[15:0] + 16'(orphan_step);
+      if (partial_wrap) begin
+        partial_count[31:16] <= partial_count[31:16] + 16'd1;
+      end
+      if (orphan_wrap) begin
+        orphaned_count[31:16] <= orphaned_count[31:16] + 16'd1;
+      end
     end
   end
 

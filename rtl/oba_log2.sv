@@ -6,33 +6,56 @@ module oba_log2 #(
   output logic signed [15:0] log
 );
 
-  localparam int POSITION_BITS = $clog2(WIDTH);
+  // The leading one is found among groups of four bits first and then inside its group, so that no search runs along
+  // the whole value.
+  localparam int GROUPS = (WIDTH + 3) / 4;
+  localparam int GROUP_BITS = GROUPS > 1 ? $clog2(GROUPS) : 1;
 
-  logic [WIDTH-1:0]         above;
-  logic [WIDTH-1:0]         leading;
-  logic [WIDTH+3:0]         padded;
-  logic [POSITION_BITS-1:0] position;
-  logic [3:0]               fraction;
-  logic [7:0]               fraction_log;
+  logic [4*GROUPS+3:0]   padded;
+  logic [GROUPS-1:0]     group_any;
+  logic [GROUPS-1:0]     group_leading;
+  logic [7:0]            window;
+  logic [GROUP_BITS-1:0] group_index;
+  logic [1:0]            offset;
+  logic [3:0]            fraction;
+  logic [7:0]            fraction_log;
 
-  // leading one as a one-hot vector, so that position and fraction are OR trees
+  // value with four zero bits below it, so that group g and the four bits below it are padded[4g+7:4g]
+  assign padded = (4 * GROUPS + 4)'({value, 4'b0000});
+
   always_comb begin
-    above[WIDTH-1] = 1'b0;
-    for (int k = WIDTH - 2; k >= 0; k--) begin
-      above[k] = above[k+1] | value[k+1];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |padded[4*g+4+:4];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_leading[g] = group_any[g] && (group_any >> (g + 1)) == '0;
     end
   end
 
-  assign leading = value & ~above;
-  assign padded = {value, 4'b0000};
-
-  // position and the four bits below it, zero-filled
+  // the leading group with the bits below it, and its index
   always_comb begin
-    position = '0;
-    fraction = '0;
-    for (int k = 0; k < WIDTH; k++) begin
-      position = position | ({POSITION_BITS{leading[k]}} & POSITION_BITS'(k));
-      fraction = fraction | ({4{leading[k]}} & padded[k+3 -: 4]);
+    window = '0;
+    group_index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      window = window | ({8{group_leading[g]}} & padded[4*g+:8]);
+      group_index = group_index | ({GROUP_BITS{group_leading[g]}} & GROUP_BITS'(g));
+    end
+  end
+
+  // leading one in the group and the four bits below it, zero-filled
+  always_comb begin
+    if (window[7]) begin
+      offset = 2'd3;
+      fraction = window[6:3];
+    end else if (window[6]) begin
+      offset = 2'd2;
+      fraction = window[5:2];
+    end else if (window[5]) begin
+      offset = 2'd1;
+      fraction = window[4:1];
+    end else begin
+      offset = 2'd0;
+      fraction = window[3:0];
     end
   end
 
@@ -58,12 +81,12 @@ module oba_log2 #(
     endcase
   end
 
-  // 256 p + LUT[f] needs no adder, and zero maps to -32768
+  // 256 p + LUT[f] needs no adder, p being the group index and the offset side by side, and zero maps to -32768
   always_comb begin
-    if (value == '0) begin
+    if (group_any == '0) begin
       log = 16'sh8000;
     end else begin
-      log = $signed(16'({position, fraction_log}));
+      log = $signed({8'({group_index, offset}), fraction_log});
     end
   end
 
