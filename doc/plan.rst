@@ -408,8 +408,11 @@ entry per slicer. The workload run of the testbench measures bank cycles from th
 to the bank's window record, both at the pins.
 
 At the slow corner a clk_core stage has about 680 ps for logic and wire, after 25 ps of uncertainty, 5% derate, an RVT
-scan flop's clock-to-Q (up to 115 ps) and setup. So a stage holds at most one 8 x 8 multiplier or one 24-bit add, and a
-16-bit multiply takes two or three stages. An SRAM output (218 ps, 240 ps with the 10% derate of a typical-only view)
+scan flop's clock-to-Q (up to 115 ps) and setup. On paper a stage then holds one 8 x 8 multiplier or one 24-bit add, and a 16-bit
+multiply takes two or three stages. In this flow, though, ABC maps an adder as a ripple carry whenever its own view of
+the path has room, and a carry-select written inside one stage is folded back into a ripple. So the RTL keeps every
+carry chain to about 12 or 13 bits a stage and builds products from small partial products summed in carry-save form
+across registers (run r02 has the paths that showed it). An SRAM output (218 ps, 240 ps with the 10% derate of a typical-only view)
 goes straight into a flop. The bank read path is macro to flop, four-macro bank mux to flop, then a flop beside each
 slicer group. In clk_fe the 26-bit accumulate with its bypass mux must fit one 1220 ps stage.
 
