@@ -52,5 +52,5 @@ ci-function: model-test bench pulse pulse-fault
 	signoff run signoff/oba.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
 ci-flow:
-	$(MAKE) --no-print-directory place-global NUM_CORES=8
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails early PLACED_STAGE=global NUM_CORES=8
+	$(MAKE) -j1 --no-print-directory place-global NUM_CORES=8
+	$(MAKE) -j1 --no-print-directory check-floorplan check-floorplan-fails early PLACED_STAGE=global NUM_CORES=8
