@@ -105,7 +105,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Per bank, a claim level from ingest and a busy level from the frame store in a four-phase handshake, both
        reset to 0, and both FIFOs reset together, so ownership after a reset equals the banks actually held.
-     - Bench runs reset_core and reset_fe with both banks held.
+     - Bench runs reset_core (rst_core_n while both banks are held behind a stalled stream) and backpressure (rst_fe_n
+       in the middle of a 300 us stall with both banks held).
    * - 15
      - A configuration toggle makes a single-domain reset load or skip the settings depending on how many commits came
        before.

@@ -187,7 +187,24 @@ class Case:
             ends.append(t + length)
         return int(max(ends) + self.end_margin)
 
+    def check_aliases(self):
+        """The bench takes a received record for an optional record before the next required one when they are
+        equal, so no such optional record may equal that required record."""
+        for kind in ("occ", "ana"):
+            waiting = []
+            for record in self.model.expected(kind):
+                if record.optional:
+                    waiting.append(record)
+                    continue
+                for other in waiting:
+                    compared = [n for n in range(len(other.words)) if n not in other.unchecked]
+                    if len(other.words) == len(record.words) \
+                            and all(other.words[n] == record.words[n] for n in compared):
+                        raise ValueError(f"case {self.name}: optional {other.label} may be taken for {record.label}")
+                waiting = []
+
     def write(self):
+        self.check_aliases()
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         for stale in os.listdir(folder):
@@ -483,9 +500,19 @@ def reset_core():
     burst(plan, 20, 3, 8, 2400, phase=0.9)
     burst(plan, 40, 3, 3, 1700, phase=-0.4, slope=0.03)
     burst(plan, 100, 30, 2, 1800, phase=2.0)
+    # from frame 5 on, six bursts in the window
+    stall_plan = dict(plan)
+    burst(stall_plan, 4, 2, 2, 1800, phase=-1.3)
+    burst(stall_plan, 10, 3, 4, 2100, phase=0.5, slope=-0.02)
+    burst(stall_plan, 30, 2, 6, 2300, phase=1.2)
+    burst(stall_plan, 50, 3, 2, 1900, phase=-2.4, slope=0.01)
+
+    def plans(c, frame, s):
+        return plan if frame < 5 else stall_plan
+
     stimulus = case.stimulus
-    stimulus.frames({0: RESET_CHANNEL}, 4, {0: plan})
-    stimulus.frames({0: RESET_CHANNEL}, 1, {0: plan}, last_symbols=1)
+    stimulus.frames({0: RESET_CHANNEL}, 8, plans)
+    stimulus.frames({0: RESET_CHANNEL}, 1, plans, last_symbols=1)
     stimulus.close(0, RESET_CHANNEL)
 
     # rst_core_n at window entry 2,000 of frame 3 (symbol 3, entry 464 of that symbol)
@@ -498,11 +525,26 @@ def reset_core():
         case.registers.read(address, at=reset_time + 2000)
     case.registers.read(model.REG_DETECT, at=reset_time + 2000)
 
+    # A stall from frame 6 holds frame 5's bank in analysis and frame 6's bank ready, so frame 7 is skipped.
+    # rst_core_n in frame 7 frees both; frame 8 must be captured and analysed.
+    stall_time = stimulus.starts[(0, 6, 0)]
+    held_reset = stimulus.starts[(0, 7, 3)] + 300
+    case.controls.append((stall_time, TREADY_LOW, int((held_reset + 1000 - stall_time) / model.FE_PER_CORE)))
+    case.controls.append((held_reset, RESET_CORE, 30))
+    for at in (held_reset - 1000, stimulus.starts[(0, 8, 0)] + 1500):
+        case.registers.read(model.REG_SKIPPED, at=at)
+        case.registers.read(model.REG_CAPTURED, at=at)
+    for address in (model.REG_ANALYSED, model.REG_BURSTS, model.REG_PARTIAL, model.REG_ORPHANED):
+        case.registers.read(address, at=stimulus.starts[(0, 9, 0)] + 9000)
+
     def chooser(log):
         entries = [signature_of(log[0], 0, 1), signature_of(log[1], 16, 0)]
         return entries + entries
 
-    return fill_modems(case, modems + again, chooser)
+    fill_modems(case, modems + again, chooser)
+    t, domain, states = case.model.reset_log[-1]
+    assert states == ["held", "held"], f"{domain} at {t:.0f}: banks {states}"
+    return case
 
 
 def reset_reg():
@@ -650,16 +692,30 @@ def backpressure():
     stimulus.close(0, config)
     stall_time = stimulus.starts[(0, 3, 5)]
     case.controls.append((stall_time, TREADY_LOW, stall))
+
+    # rst_fe_n in mid-stall, while clk_core holds both banks: ingest must skip every window frame until the stall
+    # ends, and the banks stay valid for analysis afterwards. Frame numbers restart at the reset, so it comes in
+    # the first half of the stall; otherwise a record after the stall would repeat an optional one before the reset.
+    stall_end = stall_time + stall * model.FE_PER_CORE
+    reset_frame = max(f for f in range(1, frames + 1) if stimulus.starts[(0, f, 0)] <= stall_end) // 2
+    reset_time = stimulus.starts[(0, reset_frame, 2)] + 300
+    case.controls.append((reset_time, RESET_FE, 40))
     registers = case.registers
+    for at in (reset_time - 1000, reset_time + 1500):
+        registers.read(model.REG_SKIPPED, at=at)
+        registers.read(model.REG_CAPTURED, at=at)
     for address in (model.REG_SKIPPED, model.REG_CAPTURED, model.REG_DROPPED, model.REG_LOST):
-        registers.read(address, at=stall_time + stall * model.FE_PER_CORE - 2000)
+        registers.read(address, at=stall_end - 2000)
     for address in (model.REG_SKIPPED, model.REG_CAPTURED, model.REG_LOST, model.REG_PARTIAL):
         registers.read(address, at=stimulus.starts[(0, frames + 1, 0)])
 
     def chooser(log):
         return [signature_of(log[0], 0, 0), signature_of(log[2], 0, 1)]
 
-    return fill_modems(case, modems, chooser)
+    fill_modems(case, modems, chooser)
+    for t, domain, states in case.model.reset_log:
+        assert states == ["held", "held"], f"{domain} at {t:.0f}: banks {states}"
+    return case
 
 
 # register accesses that meet on one address or resource

@@ -536,6 +536,11 @@ STREAM_DELAY = (2.0, 60.0)
 RELOAD_DELAY = (4.0 * FE_PER_REG, 60.0 * FE_PER_REG)
 FLUSH_DELAY = (4.0, 120.0)
 
+# While res_tready is low the stream holds only its output flops, the skid buffer and one waiting analysis record,
+# and MER one closed burst, so an analysis that starts in a stall with this many burst records keeps its bank and
+# the engine until the stall ends.
+STALL_HELD_BURSTS = 4
+
 
 class AmbiguityError(Exception):
     """The outcome depends on timing that the specification leaves free."""
@@ -608,6 +613,7 @@ class Bank:
     free_floor: float = None
     incomplete: bool = False
     touched: bool = False
+    analysed: Capture = None
 
 
 class ChannelState:
@@ -667,6 +673,8 @@ class BlockModel:
         self.register_log = []
         self.burst_log = []
         self.bank_log = []
+        self.analyses = []
+        self.reset_log = []
         self.map_log = []
         self.notes = []
 
@@ -814,6 +822,13 @@ class BlockModel:
                 continue
             self.ingest(t, word)
         self.close_segment(self.fe_words[-1][0] + 1 if self.fe_words else 0, final=True)
+
+        # resets after the last front-end word
+        for reset_time, domain, length in resets:
+            if domain == "fe":
+                self.reset_fe(reset_time, length)
+            else:
+                self.reset_core(reset_time, length)
         self.check_order()
 
     # ingest
@@ -938,8 +953,39 @@ class BlockModel:
             if t - RECORD_DELAY[1] - STREAM_DELAY[1] <= time:
                 raise AmbiguityError(f"a reset at {t:.0f} meets the occupancy record of frame {occupancy.frame}")
 
+    def bank_states(self, t):
+        """Per bank at time t: 'held', 'free' or 'unsure', and a description."""
+        states = []
+        for bank in self.banks:
+            capture = bank.capture
+            if capture is not None:
+                full = bank.full is not None and bank.full[1] <= t
+                mapped = bank.mapped is not None and bank.mapped[1] <= t
+                state = "held" if capture.certain else "unsure"
+                what = f"ch{capture.channel} frame {capture.frame} " + ("full" if full else "filling") \
+                    + (", mapped" if mapped else "") + ("" if capture.certain else ", capture depends on timing")
+            elif bank.free[0] > t:
+                analysed = bank.analysed
+                state = "held" if analysed.certain else "unsure"
+                what = f"ch{analysed.channel} frame {analysed.frame} ready or in analysis, free at " \
+                    f"{bank.free[0]:.0f} or later"
+            elif bank.free[1] > t:
+                state = "unsure"
+                what = f"free between {bank.free[0]:.0f} and {bank.free[1]:.0f}"
+            else:
+                state = "free"
+                what = "free"
+            states.append((state, f"bank {bank.index} {state}: {what}"))
+        return states
+
+    def log_reset(self, t, domain):
+        states = self.bank_states(t)
+        self.reset_log.append((t, domain, [state for state, text in states]))
+        self.notes.append(f"t={t:.0f} {domain}: " + "; ".join(text for state, text in states))
+
     def reset_fe(self, t, length):
         self.check_quiet_maps(t)
+        self.log_reset(t, "rst_fe_n")
         release = t + length
         for state in self.channels:
             if state.capture is not None and state.capture.bank.capture is state.capture:
@@ -956,7 +1002,13 @@ class BlockModel:
 
     def reset_core(self, t, length):
         self.check_quiet_maps(t)
+        self.log_reset(t, "rst_core_n")
         release = t + length
+
+        # a bank analysis that cannot have started before the reset never sends a record
+        lost = {id(record) for start, records in self.analyses if start >= t for record in records}
+        self.records = [record for record in self.records if id(record) not in lost]
+        self.analyses = [analysis for analysis in self.analyses if analysis[0] < t]
         for record in self.records:
             if record.time >= t - STREAM_DELAY[1] and record.kind == "occ":
                 record.optional = True
@@ -976,11 +1028,13 @@ class BlockModel:
 
     def reset_counters(self, names, t, release):
         for name in names:
-            events = self.counters[name]
+            # counts still pending at the reset die with it
+            events = [event for event in self.counters[name] if event[2] == "reset" or event[0] < t]
             for position, (lower, upper, delta, certain) in enumerate(events):
                 if upper >= t - STREAM_DELAY[1] and delta != "reset":
                     events[position] = (lower, upper, delta, False)
             events.append((t, release, "reset", True))
+            self.counters[name] = events
 
     # activity detector
     def detect(self, record):
@@ -1158,14 +1212,24 @@ class BlockModel:
         optional = not capture.certain or bank.touched
 
         # at the end of a stall at most two banks are held, so their analyses end within two upper bounds
+        stalled = False
+        held_until = 0.0
         for stall_lower, stall_upper in self.stalls:
             if stall_lower - STREAM_DELAY[1] <= end[1] and start[0] <= stall_upper:
-                optional = True
+                stalled = True
                 resume = stall_upper + STREAM_DELAY[1] + 500 * FE_PER_CORE
                 start_upper = max(ready[1], min(self.engine[1], resume + long))
                 end = (end[0], max(start_upper, resume) + long)
+            if stall_lower <= start[0] <= stall_upper:
+                held_until = max(held_until, stall_upper)
         tables = self.modem_tables(start[0], end[1])
         records, bursts, analysed = self.analyse_bank(capture, bank.occupied, config, tables)
+
+        # a bank whose analysis starts in the stall is held and analysed once it ends, so its records stay required
+        if held_until and bursts >= STALL_HELD_BURSTS:
+            end = (max(end[0], held_until), end[1])
+        elif stalled:
+            optional = True
         for record in records:
             record.optional |= optional
             record.time = start[0]
@@ -1173,12 +1237,14 @@ class BlockModel:
             self.records.append(record)
         self.count("analysed", end[0], end[1], certain=capture.certain)
         self.count("bursts", start[0], end[1], bursts, certain=capture.certain)
+        self.analyses.append((start[0], records))
         self.engine = (end[0] if capture.certain else self.engine[0], end[1])
         lower = end[0] + BANK_FREE_DELAY[0]
         if bank.free_floor is not None:
             lower = min(lower, bank.free_floor)
         bank.free = (lower, end[1] + BANK_FREE_DELAY[1])
         bank.capture = None
+        bank.analysed = capture
         self.bank_log.append((capture, bank.occupied, start, end, analysed, bursts, optional))
 
     # bank analysis

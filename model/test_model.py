@@ -579,3 +579,59 @@ def test_pilot_samples_add_up_to_the_energy(count, energy):
 def test_stalled_reset_is_a_core_reset():
     block = model.BlockModel([], [], [(500, make_cases.STALLED_RESET, 30), (900, make_cases.RESET_CORE, 10)])
     assert block.core_resets == [(500, 30 * model.FE_PER_CORE), (900, 10 * model.FE_PER_CORE)]
+
+
+# bank ownership in stalls and resets
+def stalled_case(bursts, reset=None):
+    config = ChannelConfig(enable=1, first=0, wide=0, minislots=100, symbols=6, pilot_mask=0x55, pilot_period=1)
+    case = make_cases.Case("unit", seed=9)
+    case.registers.channel(0, config)
+    case.registers.window(model.WindowConfig(enable=1, channel=0, start=2, count=20))
+    case.registers.commit()
+    plan = make_cases.burst({}, 0, 2, 2, 1800)
+    for n in range(bursts):
+        make_cases.burst(plan, 3 + 4 * n, 2, (2, 4, 6, 4)[n], (1800, 2100, 2400, 1600)[n])
+    case.stimulus.frames({0: config}, 9, {0: plan})
+    case.stimulus.close(0, config)
+    stall_time = case.stimulus.starts[(0, 4, 0)]
+    stall_end = case.stimulus.starts[(0, 8, 0)]
+    case.controls.append((stall_time, make_cases.TREADY_LOW, int((stall_end - stall_time) / model.FE_PER_CORE)))
+    if reset is not None:
+        case.controls.append((case.stimulus.starts[(0, 6, 2)], reset, 20))
+    case.run()
+    return case
+
+
+def test_a_stalled_bank_with_four_bursts_holds_both_banks():
+    case = stalled_case(4, make_cases.RESET_FE)
+    notes = "\n".join(case.model.notes)
+    for frame in (5, 6):
+        assert f"frame {frame}: window frame skipped" in notes
+    assert [states for t, domain, states in case.model.reset_log] == [["held", "held"]]
+    assert not any(record.optional for record in case.model.expected("ana"))
+
+
+def test_a_stalled_bank_with_fewer_bursts_may_be_freed():
+    case = stalled_case(2)
+    assert "frame 5: capture depends on timing" in "\n".join(case.model.notes)
+
+
+def test_a_reset_after_the_last_word_frees_the_banks():
+    case = stalled_case(4)
+    reset_time = case.stimulus.words[-1][0] + 100
+    case.controls.append((reset_time, make_cases.RESET_CORE, 20))
+    case.run()
+    assert [(t, domain) for t, domain, states in case.model.reset_log] == [(reset_time, "rst_core_n")]
+    assert all(bank.capture is None and bank.free[1] <= reset_time + 20 for bank in case.model.banks)
+
+
+def test_an_optional_record_equal_to_the_next_required_one_is_refused():
+    case = make_cases.Case("unit", seed=1)
+    case.model = model.BlockModel([], [], [])
+    words = model.occupancy_words(0, 18, 1, 0, 0, 0, 120, 256, [3, 4])
+    case.model.records = [model.Record("occ", words, 10.0, True, "earlier"),
+                          model.Record("occ", list(words), 20.0, False, "later")]
+    with pytest.raises(ValueError):
+        case.check_aliases()
+    case.model.records[0].words = model.occupancy_words(0, 17, 1, 0, 0, 0, 120, 256, [3, 4])
+    case.check_aliases()
