@@ -174,6 +174,11 @@ table live in other clock domains and answer in about 10 clk_reg cycles. A write
 configuration load (a COMMIT or a domain's reload) is in progress; MODEM_LO writes never wait. For 2 clk_reg cycles
 after rst_reg_n no load or remote access starts.
 
+Requests are served one at a time in the order they arrive, so a read after an acknowledged write to the same address
+returns the written value. A COMMIT while a load is in progress waits until it ends; a domain's reload request that
+arrives during a COMMIT is served by the COMMIT's own load, and one that arrives after the domain took its copy gets a
+load of its own afterwards.
+
 Addresses are word addresses. Reads of unused addresses return 0 and writes to them are ignored; both are acknowledged.
 Writes to read-only registers are ignored.
 
@@ -209,7 +214,8 @@ Address                 Name      Access Description
 0x0180                  MODEM_CLR WO     Any write marks every modem entry invalid
 ======================= ========= ====== ==========================================================================
 
-Counters are 32 bits, wrap, and are cleared only by their domain's reset. A read of a counter returns the value that
+Counters are 32 bits, wrap, and are cleared only by their domain's reset. A counter moves one or two clock cycles after
+the event it counts. A read of a counter returns the value that
 the counter held when its domain saw the request. COMMIT and MODEM_CLR read 0. STATUS bit 4 is 1 while a load request
 is high, and bits 5 and 6 are 0 while that domain asks for a reload.
 
