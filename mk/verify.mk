@@ -40,7 +40,7 @@ pulse-fault:
 	$(MAKE) -C tests/pulse fault
 
 signoff-function:
-	signoff run signoff/oba.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run signoff/oba.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # Continuous integration: the function checks and the flow through global placement run side by side.
 .PHONY: ci ci-function ci-flow
@@ -49,7 +49,7 @@ ci:
 	@echo "ci: 2 passed, 0 failed"
 
 ci-function: model-test bench pulse pulse-fault
-	signoff run signoff/oba.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run signoff/oba.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 ci-flow:
 	$(MAKE) -j1 --no-print-directory place-global NUM_CORES=8

@@ -12,4 +12,5 @@ Run   What                                Stage        WNS        TNS          H
 r01   First synthesis, SLICERS 4 and 2    synthesis    -          -            -         -          -     13,400
 r02   First placement at 1.125 GHz        placement    -21.9      -743.7       -         -          -     15,757
 r03   Mutants with the stress run         bench        -          -            -         -          -     -
+r04   Placement, every unit re-pipelined  placement    +39.5      0            -         -          -     15,649
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========
