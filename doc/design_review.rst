@@ -69,7 +69,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Frame store alone in the north row with 20 um channels; the clk_fe-side macros in the south-west; the east
        column abutted; density below the row checked at scan insertion.
-     - First floorplan and placement run and the floorplan check (runs/).
+     - Placement runs r02 and r04 (macro placement, picture, logic density below the frame store after scan
+       insertion: 47.2%) and the floorplan check in CI.
    * - 9
      - The clk_core tree from the west edge reaches 310 to 340 ps with the controller, close to the 350 ps limit.
      - serious
@@ -81,7 +82,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Macro clocks hung one tree level early; SLICERS chosen from the synthesized count and the growth seen at
        placement.
-     - First synthesis and placement run with the cell count by unit (runs/).
+     - Run r01 (cell count by unit, SLICERS choice) and runs r02 and r04 (placed cell counts); hold buffers come
+       with the clock tree run (not run yet).
    * - 11
      - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
      - minor
@@ -91,7 +93,7 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
      - minor
      - Budget 680 ps a stage.
-     - Placed timing at the slow corner with scan flops in (runs/).
+     - Runs r02 and r04: placed timing at the slow corner with scan flops in (r04: clk_core +39.5 ps).
    * - 13
      - A settings change at frame N + 1 means frame N's energy is never sent, so the bank holding frame N waits for an
        occupancy that never comes, its credit is never returned, and a second change strands the other bank.
