@@ -100,7 +100,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Records and headers carry the frame number; the restart frame sends a marker record; a bank whose frame's
        occupancy cannot arrive, or arrives without a reference, is discarded and counted.
-     - Bench run config (two settings changes with a bank waiting).
+     - Bench runs config (settings changes in frames 3 and 4 while a bank waits) and config2 (a window move with the
+       other bank waiting on the same channel).
    * - 14
      - Resetting clk_core or clk_fe alone with a credit toggle leaves the free-bank credits wrong: none return, or one
        false one does.
@@ -115,7 +116,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Level request and acknowledge that idle low, so a clk_reg reset cannot create a load; a domain leaving reset
        requests a reload.
-     - Bench run config (commits of both parities, then rst_core_n).
+     - Bench runs config2 (two commits, then rst_core_n alone, and a configuration write that meets the reload) and
+       reset_core (one commit, then rst_core_n alone).
    * - 16
      - A stored frame is analysed with the pilot pattern of a commit that arrived after it was captured.
      - serious
