@@ -9,7 +9,7 @@ typical only (10% derate applied).
 .. image:: r02_placement.png
    :width: 700
 
-Macros grey; cells coloured by unit: ingest orange, FIFOs yellow, detector green, frame store blue, estimator violet,
+Drawn by scripts/layout_picture.py from 3_place.odb. Macros grey; cells coloured by unit: ingest orange, FIFOs yellow, detector green, frame store blue, estimator violet,
 analysis red, stream cyan, register port olive. Grey cells are those whose names synthesis did not keep.
 
 Before this run

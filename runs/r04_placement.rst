@@ -8,7 +8,7 @@ the fakeram views are typical only (10% derate applied), so the figures are esti
 .. image:: r04_placement.png
    :width: 700
 
-Colours as in r02.
+Drawn by scripts/layout_picture.py from 3_place.odb; colours as in r02.
 
 .. code-block:: text
 
