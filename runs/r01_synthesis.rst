@@ -45,3 +45,7 @@ and sharing one equalizer between the engine and MER are the largest savings lef
 With SLICERS = 2 the flops split, by the units' own counts, into roughly 16,000 in clk_core, 3,300 in clk_fe and
 900 in clk_reg (not yet counted on the netlist), so 52 scan chains
 keep every chain under 450 flops in one domain.
+
+After placement (runs r02 and r04) the count stayed near the synthesized one: 95,437 placed cells in r04 against
+98,523 synthesized, with repair adding buffers and Vt swaps while global placement removed synthesis buffers. The
+clock trees and hold repair are still to come, so the choice of two slicers stands.
