@@ -58,12 +58,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en tes
 
 # crossings between clk_core and clk_fe
 # Energy records and window words cross in the two-clock FIFOs by Gray
-# pointers through oba_sync stages, and the free-bank credit and the
-# configuration commit cross as synchronized toggles. The faster clock's
-# period bounds the skew between the bits of each pointer and word.
+# pointers through oba_sync stages, and the bank claims cross as synchronized
+# levels. The faster clock's period bounds the skew between the bits of each
+# pointer and word.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
-# The FIFO read pointers, the FIFO reset release and the free-bank credit
-# return the same way, synchronized in clk_fe.
+# The FIFO read pointers, the FIFO reset handshake and the banks' busy
+# levels return the same way, synchronized in clk_fe.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 # Synchronized crossings have no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
@@ -71,8 +71,9 @@ set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
 # crossings between clk_reg and clk_fe
-# The shadow configuration is loaded from the register file on a synchronized
-# commit toggle, and counter reads answer through synchronized handshakes;
+# The shadow configuration is loaded from the register file, held while a
+# synchronized load request is high, and counter reads answer through
+# synchronized handshakes;
 # the faster clock, clk_fe, bounds the skew between the words' bits.
 set_max_delay 1220.703 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_fe]
 # Counter values and load acknowledgements return through synchronized handshakes.
@@ -83,8 +84,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_reg]
 
 # crossings between clk_reg and clk_core
-# The shadow configuration and the modem table writes are loaded on
-# synchronized toggles; clk_core bounds the skew between the words' bits.
+# The shadow configuration and the modem table writes are held while a
+# synchronized request level is high; clk_core bounds the skew between the
+# words' bits.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Counter values, modem table reads and load acknowledgements return through
 # synchronized handshakes.
