@@ -808,10 +808,10 @@ def regs():
     return fill_modems(case, modems + late + cleared, chooser)
 
 
-# stress: decisions and energies at their limits, a detector that falls behind, frame numbers past 255, occupancy
-# and analysis records meeting in stalls, and rst_core_n on a held stream word
+# stress: decisions, a slope and energies at their limits, a detector that falls behind, frame numbers past 255,
+# occupancy and analysis records meeting in stalls, and rst_core_n on a held stream word
 STRESS_MAIN = ChannelConfig(enable=1, first=100, wide=1, minislots=120, symbols=6, pilot_mask=0x8F03, pilot_period=1)
-STRESS_WINDOW = WindowConfig(enable=1, channel=0, start=8, count=10)
+STRESS_WINDOW = WindowConfig(enable=1, channel=0, start=8, count=12)
 STRESS_SMALL = {
     1: ChannelConfig(enable=1, first=3000, wide=0, minislots=2, symbols=6, pilot_mask=0x07, pilot_period=3,
                      pilot_phase=2),
@@ -825,6 +825,8 @@ STRESS_DECIDE = (0, 0)
 STRESS_ROUNDS = 262
 STRESS_BEHIND = set(range(6, 16)) | set(range(200, 206))
 STRESS_ANALYSED = (2, 3, 4, 5)
+STRESS_LIMIT_COUNT = 10
+STRESS_EDGE_FRAME = 2
 STRESS_LIMITS = ((8, 48.0), (10, 16.0), (9, 24.0), (7, 56.0), (9, 32.0), (11, 16.0), (6, 72.0))
 STRESS_THRESHOLD_MINISLOTS = {50: 0, 51: 1, 90: 1, 91: 0}
 
@@ -845,6 +847,25 @@ def squared_error(i, q, coefficient, order):
     return eu * eu + ev * ev
 
 
+def noisy_minislot(random, config, order, amplitude, noise, turn=0.0):
+    """Entries [s][j] = (i, q, pilot) of one minislot of the order at a random phase, group 3 turned further by turn."""
+    group_width = config.width // 4
+    points = np.array([complex(u, v) for u, v in model.constellation_points(order)])
+    points /= math.sqrt(model.MEAN_ENERGY[order])
+    gain = amplitude * np.exp(1j * random.uniform(-3.0, 3.0))
+    turned = gain * np.exp(1j * turn)
+    entries = []
+    for s in range(config.symbols):
+        row = []
+        for j in range(config.width):
+            pilot = config.is_pilot(s, j)
+            scale = turned if turn and j // group_width == 3 else gain
+            value = scale * (1.0 if pilot else random.choice(points)) + complex(*random.normal(0.0, noise, 2))
+            row.append((int(np.rint(value.real)), int(np.rint(value.imag)), pilot))
+        entries.append(row)
+    return entries
+
+
 def limit_minislot(random, config, order, amplitude, noise, core):
     """Entries [s][j] = (i, q, pilot) of one minislot that sits at the limit of its order decision, or None.
 
@@ -853,17 +874,7 @@ def limit_minislot(random, config, order, amplitude, noise, core):
     next unit of the sum."""
     width, symbols = config.width, config.symbols
     group_width = width // 4
-    points = np.array([complex(u, v) for u, v in model.constellation_points(order)])
-    points /= math.sqrt(model.MEAN_ENERGY[order])
-    gain = amplitude * np.exp(1j * random.uniform(-3.0, 3.0))
-    entries = []
-    for s in range(symbols):
-        row = []
-        for j in range(width):
-            pilot = config.is_pilot(s, j)
-            value = gain * (1.0 if pilot else random.choice(points)) + complex(*random.normal(0.0, noise, 2))
-            row.append((int(np.rint(value.real)), int(np.rint(value.imag)), pilot))
-        entries.append(row)
+    entries = noisy_minislot(random, config, order, amplitude, noise)
     estimate = model.estimate_minislot(entries, width, symbols)
     if estimate is None:
         return None
@@ -923,6 +934,136 @@ def limit_minislot(random, config, order, amplitude, noise, core):
     return entries
 
 
+def level_limit(estimate, noise_sum, order, core):
+    """The largest error level at which the order is consistent: the floor, or the noise level plus the margin."""
+    limit = core.floor_level
+    if noise_sum > 0:
+        noise_level = model.log2q8(noise_sum) - model.log2q8(estimate.pilots) \
+            + model.log2q8(16 * model.MEAN_ENERGY[order]) - 3584
+        limit = max(limit, noise_level + core.margin)
+    return limit
+
+
+def beyond_minislot(random, config, order, amplitude, noise, core):
+    """Entries of one minislot whose natural winning order, with its error sum raised, fails its limit by less than
+    half an octave while every lower order fails by more, or None.
+
+    The decision subtracts log2q8(nd) in two halves of seven bits. For the raised error level the low half borrows
+    from the upper half, whose result is odd, so that the upper half's sum for a borrow decides the order."""
+    width, symbols = config.width, config.symbols
+    group_width = width // 4
+    entries = noisy_minislot(random, config, order, amplitude, noise)
+    estimate = model.estimate_minislot(entries, width, symbols)
+    if estimate is None:
+        return None
+    noise_sum, errors = model.engine_sums(entries, width, symbols, estimate)
+    won = model.decide(errors, noise_sum, estimate.pilots, estimate.data, core.margin, core.floor_level)
+    if won == 0:
+        return None
+    data_log = model.log2q8(estimate.data)
+    limits = {k: level_limit(estimate, noise_sum, k, core) for k in model.ORDERS}
+
+    def borrowing(total):
+        level = model.log2q8(total) - data_log
+        return limits[won] < level <= limits[won] + 128 and model.log2q8(total) & 127 < data_log & 127 \
+            and level >> 7 & 1
+
+    def lower_clear(sums):
+        return all(sums[k - 1] > 0 and model.log2q8(sums[k - 1]) - data_log > limits[k] + 128 for k in range(1, won))
+
+    goal = next((v for v in range(errors[won - 1] + 1, 2 * errors[won - 1] + 64) if borrowing(v)), None)
+    if goal is None or not lower_clear(errors):
+        return None
+    top = goal
+    while borrowing(top + 1):
+        top += 1
+    data = [(s, j) for s in range(symbols) for j in range(width) if not entries[s][j][2]]
+
+    # the winning order's error sum up into the borrowing range
+    for attempt in range(3000):
+        if errors[won - 1] >= goal:
+            break
+        s, j = data[random.integers(len(data))]
+        di, dq = MOVES[random.integers(len(MOVES))]
+        i, q, pilot = entries[s][j]
+        coefficient = estimate.coefficients[j // group_width]
+        old = entry_errors(i, q, coefficient)
+        sums = [e - a + b for e, a, b in zip(errors, old, entry_errors(i + di, q + dq, coefficient))]
+        if errors[won - 1] < sums[won - 1] <= top and lower_clear(sums):
+            entries[s][j] = (i + di, q + dq, pilot)
+            errors = sums
+    if not borrowing(errors[won - 1]):
+        return None
+
+    result = model.analyse_minislot(entries, width, symbols, core)
+    assert result.order != won and result.error_sums == errors
+    return entries
+
+
+def group_sums(entries, config, group):
+    """(SI, SQ, pilot positions) of one group's pilots."""
+    group_width = config.width // 4
+    positions = [(s, j) for s in range(config.symbols) for j in range(group * group_width, (group + 1) * group_width)
+                 if entries[s][j][2]]
+    return sum(entries[s][j][0] for s, j in positions), sum(entries[s][j][1] for s, j in positions), positions
+
+
+def slope_division(zi, zr):
+    """Quotient of |zi| x 128 / zr over eight steps of restoring division, with each step's remainder after a
+    subtraction (None where the step does not subtract)."""
+    remainder = abs(zi)
+    quotient = 0
+    subtracted = []
+    for step in range(8):
+        fits = remainder >= zr
+        subtracted.append(remainder - zr if fits else None)
+        remainder = 2 * (remainder - zr if fits else remainder)
+        quotient = 2 * quotient + int(fits)
+    return quotient, remainder // 2, subtracted
+
+
+def slope_edge_minislot(random, config, order, amplitude, noise, turn, reach=16):
+    """Entries of one minislot whose groups 0 and 3 differ in phase by turn, or None. The pilot sums of the two
+    groups are moved, by at most reach after normalization, until the slope's division ends within 16 of its next
+    quotient and each of bits 3 to 8 of a remainder after a subtraction is clear at some step before the last, so
+    that one of those bits stuck at 1 moves the slope."""
+    entries = noisy_minislot(random, config, order, amplitude, noise, turn)
+    sums = [group_sums(entries, config, g) for g in (0, 3)]
+    if any(not positions or si == 0 and sq == 0 for si, sq, positions in sums):
+        return None
+    shifts = [model.msb(max(abs(si), abs(sq))) - 10 for si, sq, positions in sums]
+    values = [model.shift_right(part, e) for (si, sq, positions), e in zip(sums, shifts) for part in (si, sq)]
+    offsets = np.arange(-reach, reach + 1, dtype=np.int64)
+    grid_a0, grid_b0, grid_a3, grid_b3 = np.meshgrid(*[offsets + value for value in values], indexing="ij")
+    real = grid_a3 * grid_a0 + grid_b3 * grid_b0
+    imaginary = np.abs(grid_b3 * grid_a0 - grid_a3 * grid_b0)
+    near = (real > 0) & (imaginary < real) & (imaginary * 128 % np.maximum(real, 1) >= real - 16)
+    candidates = sorted(zip(*np.nonzero(near)), key=lambda c: sum(abs(int(n) - reach) for n in c))
+    for candidate in candidates:
+        a0, b0, a3, b3 = (value + int(n) - reach for value, n in zip(values, candidate))
+        quotient, remainder, subtracted = slope_division(b3 * a0 - a3 * b0, a3 * a0 + b3 * b0)
+        if all(any(r is not None and not r >> b & 1 for r in subtracted[:-1]) for b in range(3, 9)):
+            break
+    else:
+        return None
+
+    # spread each change over the group's pilots, keeping the normalizing shift
+    for (si, sq, positions), e, (a, b) in zip(sums, shifts, ((a0, b0), (a3, b3))):
+        for part, change in ((0, (a - model.shift_right(si, e)) << e), (1, (b - model.shift_right(sq, e)) << e)):
+            for n, (s, j) in enumerate(positions):
+                share = change // len(positions) + int(n < change % len(positions))
+                sample = list(entries[s][j])
+                sample[part] += share
+                entries[s][j] = tuple(sample)
+    for (si, sq, positions), e, group in zip(sums, shifts, (0, 3)):
+        si, sq, positions = group_sums(entries, config, group)
+        if model.msb(max(abs(si), abs(sq))) - 10 != e:
+            return None
+    estimate = model.estimate_minislot(entries, config.width, config.symbols)
+    assert estimate.slope == (quotient if b3 * a0 - a3 * b0 >= 0 else -quotient)
+    return entries
+
+
 def pilot_samples(count, energy):
     """count pilot samples (i, q) whose energies (i^2 + q^2) >> 6 add up to energy."""
     level = math.isqrt(64 * energy // count)
@@ -942,13 +1083,27 @@ def stress_limits():
     limits = {}
     n = 0
     for frame in STRESS_ANALYSED:
-        for r in range(STRESS_WINDOW.count):
+        for r in range(STRESS_LIMIT_COUNT):
             entries = None
             while entries is None:
                 order, noise = STRESS_LIMITS[n % len(STRESS_LIMITS)]
                 n += 1
                 entries = limit_minislot(random, STRESS_MAIN, order, 2000.0, noise, core)
             limits[(frame, r)] = entries
+
+    # one frame's last two window minislots: an order that fails by less than half an octave, a slope at the edge
+    # of its next value
+    random = np.random.default_rng(15)
+    entries = None
+    while entries is None:
+        order, noise = STRESS_LIMITS[n % len(STRESS_LIMITS)]
+        n += 1
+        entries = beyond_minislot(random, STRESS_MAIN, order, 2000.0, noise, core)
+    limits[(STRESS_EDGE_FRAME, STRESS_LIMIT_COUNT)] = entries
+    entries = None
+    while entries is None:
+        entries = slope_edge_minislot(random, STRESS_MAIN, 6, 2000.0, 24.0, 0.6)
+    limits[(STRESS_EDGE_FRAME, STRESS_LIMIT_COUNT + 1)] = entries
     return limits
 
 
@@ -967,7 +1122,7 @@ def stress_main_plan(frame):
     for m in STRESS_THRESHOLD_MINISLOTS:
         burst(plan, m, 1, 2, 24)
     if frame not in STRESS_ANALYSED:
-        burst(plan, STRESS_WINDOW.start, STRESS_WINDOW.count, 4, 2000, phase=0.9)
+        burst(plan, STRESS_WINDOW.start, STRESS_LIMIT_COUNT, 4, 2000, phase=0.9)
     return plan
 
 

@@ -569,6 +569,54 @@ def test_limit_minislot_sits_at_the_largest_passing_error_sum():
     assert near >= estimate.data // 4
 
 
+def test_beyond_minislot_fails_one_order_by_less_than_half_an_octave():
+    core = CoreConfig(margin=0, floor_level=0)
+    config = make_cases.STRESS_MAIN
+    random_source = make_cases.np.random.default_rng(15)
+    entries = None
+    while entries is None:
+        entries = make_cases.beyond_minislot(random_source, config, 11, 2000.0, 16.0, core)
+    result = model.analyse_minislot(entries, config.width, config.symbols, core)
+    estimate = result.estimate
+    data_log = model.log2q8(estimate.data)
+    excess = [model.log2q8(total) - data_log - make_cases.level_limit(estimate, result.noise_sum, k, core)
+              for k, total in zip(model.ORDERS, result.error_sums)]
+    edge = next(k for k in model.ORDERS if excess[k - 1] <= 128)
+    assert 0 < excess[edge - 1] and result.order != edge
+    assert all(excess[k - 1] > 128 for k in range(1, edge))
+
+    # the error level borrows from its upper half and leaves it odd
+    level = model.log2q8(result.error_sums[edge - 1])
+    assert level & 127 < data_log & 127 and (level - data_log) >> 7 & 1
+
+
+@pytest.mark.parametrize("zi, zr", [(0, 1), (5, 7), (-1000, 1001), (600000, 800001), (799999, 800000), (3, 2)])
+def test_slope_division_is_the_slope_quotient(zi, zr):
+    quotient, remainder, subtracted = make_cases.slope_division(zi, zr)
+    assert quotient == abs(zi) * 128 // zr % 256
+    assert remainder == abs(zi) * 128 % zr
+
+
+def test_slope_edge_minislot_ends_its_division_near_the_next_slope():
+    config = make_cases.STRESS_MAIN
+    random_source = make_cases.np.random.default_rng(15)
+    entries = None
+    while entries is None:
+        entries = make_cases.slope_edge_minislot(random_source, config, 6, 2000.0, 24.0, 0.6)
+    estimate = model.estimate_minislot(entries, config.width, config.symbols)
+    normalized = []
+    for group in (0, 3):
+        si, sq, positions = make_cases.group_sums(entries, config, group)
+        e = model.msb(max(abs(si), abs(sq))) - 10
+        normalized.append((model.shift_right(si, e), model.shift_right(sq, e)))
+    (a0, b0), (a3, b3) = normalized
+    zr = a3 * a0 + b3 * b0
+    zi = b3 * a0 - a3 * b0
+    assert 0 < abs(zi) < zr and 32 < abs(estimate.slope) < 127
+    assert abs(zi) * 128 % zr >= zr - 16
+    assert abs(estimate.slope) == abs(zi) * 128 // zr
+
+
 @pytest.mark.parametrize("count, energy", [(42, 384), (42, 385), (42, 41), (6, 0), (1, 1000), (7, 100000)])
 def test_pilot_samples_add_up_to_the_energy(count, energy):
     samples = make_cases.pilot_samples(count, energy)

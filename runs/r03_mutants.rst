@@ -33,5 +33,12 @@ DROPPED counter's upper-half carry                           needs 65,536 drops,
 header overtaking its bank claim                             the claim always reaches clk_core before the header
 ============================================================ =========================================================
 
-The draw follows each expression's text, so the re-pipelining of the detector, analysis and frame-store units after
-this run moves some mutants; CI runs the check on every landing.
+The draw follows each expression's text, so the re-pipelining of the detector, analysis and frame-store units moved
+some mutants. On the RTL of commit 372e2b2 two new ones survived: bit 0 of the upper half of the decision's
+14-bit log-domain subtraction stuck at 0 (half an octave of Lerr), and a bit of the divider's partial trial
+subtraction stuck at 1. The stress run gained two generated minislots for them: one whose winning order fails its
+limit by less than 128 while every lower order fails by more, with the low half of the subtraction borrowing, and one
+whose slope division ends within 16 of its next quotient. Each mutant, applied by hand to a copy of the RTL, fails the
+stress run and no other. The check then gave 28 of 30 and 15 of 20; the survivors are the prefetch flag, the
+controller's capture code, the estimator's empty flags and addend load, the attribution scan flag, the DROPPED carry
+and the header-overtaking claim, for the reasons in the table. CI runs the check on every landing.
