@@ -13,4 +13,5 @@ r01   First synthesis, SLICERS 4 and 2    synthesis    -          -            -
 r02   First placement at 1.125 GHz        placement    -21.9      -743.7       -         -          -     15,757
 r03   Mutants with the stress run         bench        -          -            -         -          -     -
 r04   Placement, every unit re-pipelined  placement    +39.5      0            -         -          -     15,649
+r05   Scan chains on a copy of r04        placement    -          -            -         -          -     -
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========
