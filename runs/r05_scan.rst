@@ -25,9 +25,11 @@ flop with 20 ps of clock-to-QN so that a flop behind a deeper clock branch does 
 
 Open:
 
-- The floorplan check walks chains from scan_in only. A flop whose SI was pointed at a clk_fe flop inside a clk_core
-  chain passed it. It should also require every scan flop to be reached exactly once, each chain to end at the
-  scan_out of its own index, no QN to feed two SI pins and no chain to end on a first stage.
+- The floorplan check first walked chains from scan_in only, so a flop whose SI was pointed at a clk_fe flop inside
+  a clk_core chain passed it. It now also requires every scan flop on a chain, each chain to reach the scan_out of
+  its own index, no QN to feed two SI pins and no chain to end on a synchronizer's first stage; on that database it
+  reports ``MISS scan:single_successor``, ``MISS scan:chain/scan_in[0]: 199 flops, domains clk_core, does not reach
+  scan_out[0]`` and ``MISS scan:every_flop: 229 scan flops on no chain``, and it still passes the stitched one.
 - ORFS skips the placement step behind POST_GLOBAL_PLACE_SKIP_IO_TCL because our pins are placed at the floorplan,
   so the script belongs in POST_GLOBAL_PLACE_TCL, before detailed placement legalizes its 52 buffers.
 - Not run: timing and hold in shift, sign-off's crossings check with the chains in, capture.

@@ -302,6 +302,25 @@ def supplies(block):
           (f", first {loose[0]}" if loose else ""))
 
 
+def reaches_port(inst, port):
+    """Whether the flop's QN reaches the named output port through buffers."""
+    nets = [inst.findITerm("QN").getNet()]
+    for _ in range(64):
+        following = []
+        for net in nets:
+            if net is None:
+                continue
+            if any(bterm.getName() == port for bterm in net.getBTerms()):
+                return True
+            for term in net.getITerms():
+                if term.isInputSignal() and BUFFER.match(term.getInst().getMaster().getName()):
+                    following.append(term.getInst().findITerm("Y").getNet())
+        if not following:
+            return False
+        nets = following
+    return False
+
+
 def scan(block):
     flops = [inst for inst in block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
     plain = [name_of(inst) for inst in block.getInsts()
@@ -311,6 +330,7 @@ def scan(block):
 
     # A flop whose SI comes from its own QN is not on a chain yet.
     following = {}
+    fanout = {}
     heads = {}
     loops = 0
     for inst in flops:
@@ -319,23 +339,42 @@ def scan(block):
             loops += 1
         elif source is not None:
             following[source.getName()] = inst
+            fanout[source.getName()] = fanout.get(source.getName(), 0) + 1
         elif pin is not None:
             heads[pin] = inst
     if loops == len(flops):
         print(f"note  scan:chains: not stitched yet, {len(flops)} scan flops take SI from their own QN")
         return
     check(loops == 0, "scan:stitched", f"{loops} scan flops still take SI from their own QN")
+    forks = sorted(name for name, count in fanout.items() if count > 1)
+    check(not forks, "scan:single_successor", f"{len(forks)} scan flops feed more than one SI" +
+          (f", first {forks[0]}" if forks else ""))
 
+    visited = set()
     for scan_in in sorted(b.getName() for b in block.getBTerms() if b.getName().startswith("scan_in[")):
         length = 0
         domains = set()
         inst = heads.get(scan_in)
+        last = None
+        first_stage_end = False
         while inst is not None and length <= len(flops):
             length += 1
+            visited.add(inst.getName())
             domains.add(clock_domain(inst))
+            last = inst
             inst = following.get(inst.getName())
-        check(0 < length <= MAX_CHAIN_FLOPS and len(domains) == 1 and None not in domains, f"scan:chain/{scan_in}",
-              f"{length} flops, domains {' '.join(sorted(str(domain) for domain in domains))}")
+        if last is not None:
+            first_stage_end = "stage1_q" in name_of(last)
+        scan_out = scan_in.replace("scan_in", "scan_out")
+        ends = last is not None and reaches_port(last, scan_out)
+        check(0 < length <= MAX_CHAIN_FLOPS and len(domains) == 1 and None not in domains and ends
+              and not first_stage_end, f"scan:chain/{scan_in}",
+              f"{length} flops, domains {' '.join(sorted(str(domain) for domain in domains))}, "
+              f"{'ends at ' + scan_out if ends else 'does not reach ' + scan_out}"
+              f"{', ends on a synchronizer first stage' if first_stage_end else ''}")
+    missing = [name_of(inst) for inst in flops if inst.getName() not in visited]
+    check(not missing, "scan:every_flop", f"{len(missing)} scan flops on no chain from a scan_in port" +
+          (f", first {missing[0]}" if missing else ""))
 
 
 def main():
