@@ -14,5 +14,5 @@ r02   First placement at 1.125 GHz        placement    -21.9      -743.7       -
 r03   Mutants with the stress run         bench        -          -            -         -          -     -
 r04   Placement, every unit re-pipelined  placement    +39.5      0            -         -          -     15,649
 r05   Scan chains on a copy of r04        placement    -          -            -         -          -     -
-r06   First clock trees on a copy of r04  CTS          -12.6      -164         +9.6      -          -     16,020
+r06   First clock trees on a copy of r04  CTS          -12.6      -164         +9.6      -          -     +2.4% on r04
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========
