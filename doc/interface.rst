@@ -14,30 +14,30 @@ Ports
 ===================== ===== ====== ========= ================================================================
 Port                  Dir   Width  Clock     Description
 ===================== ===== ====== ========= ================================================================
-clk_core              in    1              Core clock, 1.125 GHz
-clk_fe                in    1              Front-end clock, 819.2 MHz, asynchronous to clk_core
-clk_reg               in    1              Register clock, 200 MHz, asynchronous to both
-scan_clk              in    1              Scan clock, 100 MHz, used only in test mode
-rst_core_n            in    1              Reset of the clk_core domain, active low, asynchronous assertion
-rst_fe_n              in    1              Reset of the clk_fe domain, active low, asynchronous assertion
-rst_reg_n             in    1              Reset of the clk_reg domain, active low, asynchronous assertion
-fe_valid              in    1     clk_fe    A front-end word is present on fe_data
-fe_data               in    48    clk_fe    Front-end word, see `Front-end bus`_
-res_tdata             out   64    clk_core  Stream data
-res_tvalid            out   1     clk_core  Stream valid
-res_tlast             out   1     clk_core  Last word of a record
-res_tready            in    1     clk_core  Stream ready
-reg_req               in    1     clk_reg   Register request
-reg_we                in    1     clk_reg   1 for a write, 0 for a read
-reg_addr              in    16    clk_reg   Register word address
-reg_wdata             in    32    clk_reg   Write data
-reg_ack               out   1     clk_reg   Acknowledge, one cycle
-reg_rdata             out   32    clk_reg   Read data, valid with reg_ack
-test_mode             in    1              1 in every test mode, static in functional operation
-scan_en               in    1     scan_clk  1 in scan shift
-test_capture_sel      in    2              Domain pulsed in capture: 0 none, 1 clk_core, 2 clk_fe, 3 clk_reg
-scan_in               in    C     scan_clk  Scan chain inputs, C = SCAN_CHAINS
-scan_out              out   C     scan_clk  Scan chain outputs
+clk_core              in    1                Core clock, 1.125 GHz
+clk_fe                in    1                Front-end clock, 819.2 MHz, asynchronous to clk_core
+clk_reg               in    1                Register clock, 200 MHz, asynchronous to both
+scan_clk              in    1                Scan clock, 100 MHz, used only in test mode
+rst_core_n            in    1                Reset of the clk_core domain, active low, asynchronous assertion
+rst_fe_n              in    1                Reset of the clk_fe domain, active low, asynchronous assertion
+rst_reg_n             in    1                Reset of the clk_reg domain, active low, asynchronous assertion
+fe_valid              in    1      clk_fe    A front-end word is present on fe_data
+fe_data               in    48     clk_fe    Front-end word, see `Front-end bus`_
+res_tdata             out   64     clk_core  Stream data
+res_tvalid            out   1      clk_core  Stream valid
+res_tlast             out   1      clk_core  Last word of a record
+res_tready            in    1      clk_core  Stream ready
+reg_req               in    1      clk_reg   Register request
+reg_we                in    1      clk_reg   1 for a write, 0 for a read
+reg_addr              in    16     clk_reg   Register word address
+reg_wdata             in    32     clk_reg   Write data
+reg_ack               out   1      clk_reg   Acknowledge, one cycle
+reg_rdata             out   32     clk_reg   Read data, valid with reg_ack
+test_mode             in    1                1 in every test mode, static in functional operation
+scan_en               in    1      scan_clk  1 in scan shift
+test_capture_sel      in    2                Domain pulsed in capture: 0 none, 1 clk_core, 2 clk_fe, 3 clk_reg
+scan_in               in    C      scan_clk  Scan chain inputs, C = SCAN_CHAINS
+scan_out              out   C      scan_clk  Scan chain outputs
 ===================== ===== ====== ========= ================================================================
 
 Front-end bus

@@ -56,17 +56,17 @@ Crossings
 Every crossing goes through a two-stage synchronizer (oba_sync) or a Gray-pointer FIFO. The constraints bound each
 crossing with set_max_delay -ignore_clock_latency at the faster clock's period, with set_false_path -hold.
 
-=========================== ============= ================================================================
-Crossing                    Direction     Scheme
-=========================== ============= ================================================================
-Energy FIFO, window FIFO    fe to core    Gray pointers through an eight-entry register stage
-FIFO joint reset            both          Reset request and release handshake, synchronized both ways
-Bank ownership              both          Per bank: claim level (fe) and busy level (core), four-phase
+=========================== ============== ===============================================================
+Crossing                    Direction      Scheme
+=========================== ============== ===============================================================
+Energy FIFO, window FIFO    fe to core     Gray pointers through an eight-entry register stage
+FIFO joint reset            both           Reset request and release handshake, synchronized both ways
+Bank ownership              both           Per bank: claim level (fe) and busy level (core), four-phase
 Configuration load          reg to fe/core Load request level and acknowledge level, data held by clk_reg
 Reload request              fe/core to reg Level, high from reset until the domain's first load
-Remote access               reg to fe/core Request level with held address and data, acknowledge level with held
-                                          read data (counters, modem table)
-=========================== ============= ================================================================
+Remote access               reg to fe/core Request level with held address and data, acknowledge level with
+                                           held read data (counters, modem table)
+=========================== ============== ===============================================================
 
 Bank ownership
 ~~~~~~~~~~~~~~

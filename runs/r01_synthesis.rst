@@ -20,12 +20,12 @@ u_analysis          40,545         13,000 (engine) + 5,000 (MER and attribution)
 u_activity          18,951         5,000
 u_estimator         12,815         7,000 with both equalizers (they sit in u_analysis here)
 u_frame_store       10,373         3,000
-u_ingest             9,785         8,000
-two FIFOs            6,006         4,500 with the stream and clocking
-u_reg_port, shadows  5,664         5,000
-stream, status,      1,718
+u_ingest            9,785          8,000
+two FIFOs           6,006          4,500 with the stream and clocking
+u_reg_port, shadows 5,664          5,000
+stream, status,     1,718
 clocking
-total              104,983         50,500
+total               104,983        50,500
 =================== ============== ========================================================
 
 The logic is twice the plan's estimate. Most of the excess is storage and wide datapaths that the estimate did not

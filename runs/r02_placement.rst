@@ -53,7 +53,7 @@ clk_core WNS (placed)             not placed    -21.9 ps (target -44 ps)
 clk_fe WNS (placed)               not placed    +124.8 ps (target -61 ps)
 placed cells (taps excluded)                    98,046, of which 21,594 scan flops
 Vt mix                                          89% RVT, 6% LVT, 4.7% SLVT
-logic density below the frame store             46.5% (22,114 um2 region)
+logic density below frame store                 46.5% (22,114 um2 region)
 ================================= ============= ===========
 
 The worst path is the frame store's bank-state decode feeding the header registers through eleven levels of logic; it
