@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Runs repeat exactly only at a fixed thread count: the stages up to placement
+# run on 4 threads, the clock tree, routing and final stages on 8.
 NUM_CORES ?= 4
+LATE_CORES ?= 8
 RTL_DIR ?= rtl
 BUILD ?= build/oba
 SIGNOFF_CONFIG ?= signoff/oba.toml
@@ -12,7 +15,7 @@ KEYS = $(BUILD)/keys
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/orfs.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	OBA_RTL_DIR=$(CURDIR)/$(RTL_DIR) \
 	NUM_CORES=$(NUM_CORES) \
@@ -26,20 +29,23 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/sdc/oba_f
 FLOORPLAN_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/outline.tcl flow/scripts/scan_flops.tcl \
 	flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
+LATE_INPUTS = flow/config.mk flow/late.mk flow/orfs.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
+CTS_INPUTS = $(LATE_INPUTS) flow/scripts/cts_pre.tcl flow/scripts/scan_chains.tcl flow/scripts/cts_post.tcl
+FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
 
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
 # anyway, and with it every later one whose input it rewrites.
-# $(1) stage, $(2) stage before, $(3) result before, $(4) inputs, $(5) result, $(6) ORFS steps
+# $(1) stage, $(2) stage before, $(3) result before, $(4) inputs, $(5) result, $(6) ORFS steps, $(7) threads
 define stage
 .PHONY: $(1)
 $(1): $(2)
 	@mkdir -p $(KEYS)
-	@key=$$$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS)'; sha1sum $(3) $(4); } | sha1sum | cut -c1-16 ); \
+	@key=$$$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS)$(if $(7), $(7))'; sha1sum $(3) $(4); } | sha1sum | cut -c1-16 ); \
 	if [ -z "$(filter $(1),$(FORCE))" ] && [ -f $(5) ] && [ "$$$$key" = "$$$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(5) kept"; \
 	else \
-	  rm -f $(KEYS)/$(1).key && $(ORFS) $(6) && echo $$$$key > $(KEYS)/$(1).key; \
+	  rm -f $(KEYS)/$(1).key && $(ORFS) $(if $(7),NUM_CORES=$(7)) $(6) && echo $$$$key > $(KEYS)/$(1).key; \
 	fi
 endef
 
@@ -48,6 +54,10 @@ $(eval $(call stage,synth,,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-cano
 $(eval $(call stage,floorplan,synth,$(RESULTS)/1_synth.odb,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan))
 $(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES)))
+$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS),$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES)))
+$(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LATE_CORES)))
+$(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(LATE_CORES)))
 
 # checks on the placed design
 # The checks read the detailed placement, or with PLACED_STAGE=global the global one (as CI does).
@@ -88,4 +98,4 @@ power-sources: floorplan
 	OBA_ODB=$(RESULTS)/2_floorplan.odb OBA_SOURCES=$(BUILD)/power_sources.toml OBA_BUMP_PITCH=50 \
 	  openroad -no_init -no_splash -exit flow/scripts/bumps.tcl
 
-include mk/verify.mk
+include mk/verify.mk mk/own.mk mk/signoff.mk

@@ -54,3 +54,4 @@ ci-function: model-test bench pulse pulse-fault
 ci-flow:
 	$(MAKE) -j1 --no-print-directory place-global NUM_CORES=8
 	$(MAKE) -j1 --no-print-directory check-floorplan check-floorplan-fails early PLACED_STAGE=global NUM_CORES=8
+	$(MAKE) -j1 --no-print-directory xsim xsim-fails

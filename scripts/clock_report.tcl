@@ -131,12 +131,63 @@ set status [catch {
 
   # design, constraints and parasitics
   read_db $env(OBA_ODB)
+
+  # planted fault for the check's own test
+  # OBA_WEAKEN_LEAF names a controller: the first buffer below its gate that drives only registers becomes the
+  # weakest buffer of the kit, which must show as a skew miss in that domain.
+  set weakened [setting OBA_WEAKEN_LEAF ""]
+  if {$weakened ne ""} {
+    set block [ord::get_db_block]
+    set nets [list [[[$block findInst $weakened.u_gate.u_cell] findITerm GCLK] getNet]]
+    set leaf NULL
+    while {[llength $nets] && $leaf eq "NULL"} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        set registers 0
+        set others 0
+        foreach sink [$output getITerms] {
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+            incr registers
+          } else {
+            incr others
+          }
+        }
+        if {$registers > 0 && $others == 0} {
+          set leaf $inst
+          break
+        }
+        lappend nets $output
+      }
+    }
+    if {$leaf eq "NULL"} {
+      error "no leaf buffer found below $weakened"
+    }
+    $leaf swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+    puts "planted fault: leaf buffer [$leaf getName] of $weakened swapped to HB1xp67_ASAP7_75t_R"
+  }
+
   set ::clock_tree_built 1
   read_sdc [setting OBA_SDC flow/sdc/oba_flow.sdc]
   set_propagated_clock [all_clocks]
-  source [file join $library_dir .. .. setRC.tcl]
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  # Parasitics extracted from the routed layout where a SPEF is given, else the placement estimate with clock
+  # wires on M5.
+  set spef [setting OBA_SPEF ""]
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    source [file join $library_dir .. .. setRC.tcl]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 
   set controllers [get_cells {u_clock_core.u_mux.u_cell u_clock_fe.u_mux.u_cell u_clock_reg.u_mux.u_cell}]
   if {[llength $controllers] != 3} {

@@ -74,6 +74,22 @@ foreach inst $::oba_fixed_cells {
 set ::clock_tree_built 1
 source $::env(OBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The test inputs' bound (one clk_core period) reaches the clock pins and the builder's dummy loads through the
+# controllers' multiplexers and the clock gates, and there it is a clock path, not data: in run r06 such endpoints
+# were most of the setup misses ahead of repair. The gates' enable checks and the flops' data pins keep the bound.
+set clock_network_outputs {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+  lappend clock_network_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+}
+foreach controller $::env(OBA_CLOCK_CONTROLLERS) {
+  lappend clock_network_outputs [get_pins $controller.u_mux.u_cell/Y]
+}
+set_false_path -setup -from [get_ports {test_mode scan_en test_capture_sel[*]}] -through $clock_network_outputs
+# scan_clk runs only in shift, where scan_en selects each scan flop's SI. Its paths into their D pins cross the
+# three trees, whose skew in shift is large, and would take thousands of hold buffers that no mode needs. In
+# capture the functional clocks time those D pins.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+set_false_path -hold -from [get_clocks scan_clk] -to $scan_data_pins
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,4 +1,9 @@
-# Clock tree preparation
+# Scan chains and clock tree preparation
+
+# scan chains
+# Stitched by location on the placed block, one clock domain a chain; the tree step's detailed placement legalizes
+# the scan_out buffers that the script adds. The chain list goes to the results folder.
+source $::env(OBA_FLOW)/scripts/scan_chains.tcl
 
 # clock wire estimate
 # The platform estimates clock wires at 51 ohm/um, the thin layers' value; the tree runs on M5 at 19.
