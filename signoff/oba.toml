@@ -1,10 +1,15 @@
 include = "signoff/oba.limits.toml"
 design = "design.json"
 
+# -D final=... judges another database of the same flow, such as a copy taken before routing
+[vars]
+results = "build/oba/results/asap7/oba/base"
+final = "build/oba/results/asap7/oba/base/6_final"
+
 [files]
-synth = "build/oba/results/asap7/oba/base/1_2_yosys.v"
-odb = "build/oba/results/asap7/oba/base/6_final.odb"
-gds = "build/oba/results/asap7/oba/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$final.odb"
+gds = "$final.gds"
 
 # our own models: the kit ships none for fakeram7_128x64 and ORs writes in the others
 [[macro]]
@@ -18,6 +23,92 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location in the flow's clock tree step; the RTL ties scan_out low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_energy_fifo.stage_write_gray", "u_energy_fifo.stage_write_pointer[3]", "u_window_fifo.stage_write_gray", "u_window_fifo.stage_write_pointer[3]"]
+reason = "Gray-coded stage write pointer through a two-flop synchronizer in clk_core, with bit 3 taken from the binary pointer, whose top bit is the same"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_energy_fifo.u_read.read_gray", "u_energy_fifo.u_read.read_pointer[3]", "u_window_fifo.u_read.read_gray", "u_window_fifo.u_read.read_pointer[3]"]
+reason = "Gray-coded stage read pointer through a two-flop synchronizer in clk_fe, with bit 3 taken from the binary pointer, whose top bit is the same"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_energy_fifo.u_reset.write_request", "u_energy_fifo.u_reset.write_acknowledge", "u_energy_fifo.u_reset.read_request", "u_energy_fifo.u_reset.read_acknowledge", "u_window_fifo.u_reset.write_request", "u_window_fifo.u_reset.write_acknowledge", "u_window_fifo.u_reset.read_request", "u_window_fifo.u_reset.read_acknowledge"]
+reason = "FIFO reset request and acknowledge levels, each through a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_window.bank_claim", "u_frame_store.bank_busy"]
+reason = "Bank claim and busy levels of a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.fe_load_req", "u_reg_port.core_load_req", "u_config_fe.load_ack", "u_config_core.load_ack", "u_config_fe.reload", "u_config_core.reload"]
+reason = "Configuration load request, acknowledge and reload levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.fe_remote_req", "u_reg_port.core_remote_req", "u_fe_status.remote_ack", "u_core_status.remote_ack"]
+reason = "Remote access request and acknowledge levels of a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_energy_fifo.stage", "u_window_fifo.stage"]
+to = ["u_energy_fifo.u_read.read_data", "u_window_fifo.u_read.read_data"]
+reason = "A stage entry is read only once the synchronized Gray write pointer shows it written, and is not rewritten before the read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.fe_config", "u_reg_port.core_config", "u_reg_port.generation", "u_reg_port.factor", "u_reg_port.rank", "u_reg_port.hist_shift", "u_reg_port.margin", "u_reg_port.floor_level", "u_reg_port.power_limit", "u_reg_port.slope_limit", "u_reg_port.match_limit"]
+to = ["u_config_fe.shadow", "u_config_core.shadow"]
+reason = "The register file stays unchanged while a load request is high, and each shadow loads on the rise of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.remote_address", "u_reg_port.remote_write", "u_reg_port.remote_write_data"]
+reason = "Remote address and write data, modem table writes included, are held while the request is high and taken only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_status.remote_read_data", "u_core_status.remote_read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "Read data is held from before the acknowledge rises until the request falls, and clk_reg takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
+to = ["u_clock_*.state_q", "u_clock_*.functional_leg_q", "u_clock_*.gate_open_q"]
+reason = "In functional mode test_mode holds each clock controller's functional leg and gate open, so the release of its sequence registers reaches no clock or data"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
+reason = "Each reset port reaches only its domain's reset synchronizer and its clock controller's scan_en synchronizer, both two-flop chains in that clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
+reason = "In test mode the reset synchronizers pass the ports straight through so that ATPG drives the domain resets as data, and the tester changes them only while the domain clocks are stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["test_capture_sel"]
+to = ["u_clock_*.state_q", "u_clock_*.functional_leg_q"]
+reason = "test_capture_sel is held from the last shift edge until scan_en rises, so it never changes while a controller samples it"
 
 [[mode]]
 name = "func"
