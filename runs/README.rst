@@ -15,4 +15,6 @@ r03   Mutants with the stress run         bench        -          -            -
 r04   Placement, every unit re-pipelined  placement    +39.5      0            -         -          -     15,649
 r05   Scan chains on a copy of r04        placement    -          -            -         -          -     -
 r06   First clock trees on a copy of r04  CTS          -12.6      -164         +9.6      -          -     +2.4% on r04
+r07   Scan and clock trees in the flow    CTS          +1.0       0            +9.0      -          -     +2.1% on r04
+r08   Tree builder trials on r07's copy   CTS          -          -            -         -          -     -
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========
