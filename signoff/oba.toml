@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location in the flow's clock tree step; the RTL ties scan_out low"
 
+# netlist structure
+[[allow]]
+what = "unread_input"
+names = ["fe_data[45]", "fe_data[46]", "fe_data[47]"]
+reason = "the front-end word's bits 47 to 45 are reserved and ignored"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
