@@ -76,19 +76,23 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Tree builder from each controller output with SLVT buffers and M5 wire RC, SLVT controller, clk_core pin in the
        middle of the west edge.
-     - Clock tree run with the insertion and skew script per domain and corner (not run yet).
+     - Runs r07 and r08 with scripts/clock_report.tcl per domain and corner: clk_core 587 ps at the slow corner in
+       the flow's tree (r07) and 489 ps at best from the builder's settings (r08), so the limit is missed and the
+       hand-built trunk is still to be tried. The routed figures are those of the sign-off run.
    * - 10
      - 1,840 SRAM inputs need thousands of hold buffers, so the cell count lands well above the estimate.
      - serious
      - Macro clocks hung one tree level early; SLICERS chosen from the synthesized count and the growth seen at
        placement.
-     - Run r01 (cell count by unit, SLICERS choice) and runs r02 and r04 (placed cell counts); hold buffers come
-       with the clock tree run (not run yet).
+     - Run r01 (cell count by unit, SLICERS choice), runs r02 and r04 (placed cell counts) and run r07 (9,755 hold
+       buffers, +2.1% area). The SRAMs are not yet clocked a level early (r07), and their write-data pins led hold
+       repair.
    * - 11
      - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
      - minor
      - Delay cells on the scan legs of the shorter trees, ahead of the switch.
-     - Skew script in shift mode over all flops (not run yet).
+     - Clock report in shift over all flops: 265 ps at the slow corner in run r07; delay chains on the clk_fe and
+       clk_reg scan legs brought it to clk_core's own skew in run r08, not yet in the flow.
    * - 12
      - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
      - minor
@@ -129,4 +133,4 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Stream flops on an early branch of the clk_core tree (about 290 ps), SLVT flops and buffers there, and the
        insertion included in port timing before the tree.
-     - Clock tree run and sign-off timing in func and capture (not run yet).
+     - Run r07 built no early branch; the sign-off run's func and capture timing gives the stream outputs' slack.
