@@ -15,6 +15,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # routing
+# repair buffers added at global routing join the supplies too (1,238 supply pins were left off in run r09)
+export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
+export POST_FILLCELL_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,4 +1,4 @@
-"""Writes the shift bench and its copy of the stitched netlist from the chain list."""
+"""Writes the shift bench and its copy of the netlist from the chain list."""
 
 import argparse
 import random
@@ -10,21 +10,93 @@ from pathlib import Path
 FLUSH_BITS = 64
 SNAPSHOTS = 16
 SEED = 20
-FLOP = "SDFHx1_ASAP7_75t_R"
+SCAN_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);$", re.M | re.S)
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+
+
+def fail(message):
+    sys.exit(f"SCAN FAIL: {message}")
 
 
 def read_chains(path):
     chains = []
     for line in open(path):
         words = line.split()
+        if not words:
+            continue
         if words[0] == "chain":
-            chains.append({"index": int(words[1]), "domain": words[4], "length": int(words[5]), "flops": []})
-        else:
+            index = int(words[1])
+            if len(words) != 6 or words[2:4] != [f"scan_in[{index}]", f"scan_out[{index}]"]:
+                fail(f"chain {index} has no scan_in[{index}] and scan_out[{index}] in the chain list")
+            chains.append({"index": index, "domain": words[4], "length": int(words[5]), "flops": []})
+        elif chains:
             chains[-1]["flops"].append(words[0].replace("\\", ""))
+        else:
+            fail(f"{path} does not begin with a chain")
+    if not chains:
+        fail(f"no chains in {path}")
     for chain in chains:
-        assert len(chain["flops"]) == chain["length"], f"chain {chain['index']}: list and count differ"
+        if len(chain["flops"]) != chain["length"] or chain["length"] == 0:
+            fail(f"chain {chain['index']}: {len(chain['flops'])} flops listed, {chain['length']} in its header")
     return sorted(chains, key=lambda chain: chain["index"])
+
+
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+def model_of(master, models):
+    """The simulation model of a cell: its own, or the RVT cell of the same function."""
+    if SCAN_FLOP.match(master):
+        return "scan_flop" if "scan_flop" in models else None
+    if master in models:
+        return master
+    regular = re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", master)
+    return regular if regular in models else None
+
+
+def check_cells(cells, models, table):
+    """Every cell has a model, and every cell of the database stands in the netlist."""
+    missing = sorted(master for master in cells if model_of(master, models) is None)
+    for master in missing:
+        print(f"SCAN FAIL: no model for {master} ({cells[master]} cells)")
+    if missing:
+        sys.exit(1)
+    if table is None:
+        return
+    expected = {}
+    for line in open(table):
+        master, count, kind = line.split()
+        if kind == "logic":
+            expected[master] = int(count)
+    differ = [master for master in sorted(set(expected) | set(cells)) if expected.get(master, 0) != cells[master]]
+    for master in differ:
+        print(f"SCAN FAIL: {master}: {expected.get(master, 0)} cells in the database, {cells[master]} in the netlist")
+    if differ:
+        sys.exit(1)
+
+
+def check_ports(instances, text, chains):
+    """One scan_in and one scan_out bit for each chain, each on a cell pin, and no scan_out on a tie cell."""
+    indices = [chain["index"] for chain in chains]
+    if sorted(indices) != list(range(len(chains))):
+        fail(f"chain indices are not 0 to {len(chains) - 1}")
+    cells = {("scan_in", index): [] for index in indices} | {("scan_out", index): [] for index in indices}
+    for master, name, pins in instances:
+        for port, bit in re.findall(r"\.\w+\((scan_in|scan_out)\[(\d+)\]\)", pins):
+            cells.setdefault((port, int(bit)), []).append(master)
+    for port in ("scan_in", "scan_out"):
+        declared = re.search(rf"^ (?:input|output) \[(\d+):0\] {port};$", text, re.M)
+        if declared is None:
+            fail(f"the netlist has no {port} bus")
+        if int(declared.group(1)) + 1 != len(chains):
+            fail(f"{port} has {int(declared.group(1)) + 1} bits, the chain list {len(chains)} chains")
+    for (port, index), masters in sorted(cells.items()):
+        if not masters:
+            fail(f"{port}[{index}] reaches no cell")
+        if any(master.startswith("TIE") for master in masters):
+            fail(f"{port}[{index}] is on a tie cell")
 
 
 def escaped(name):
@@ -49,18 +121,14 @@ def break_chain(text, break_kind, chains):
     return swapped, f"chain {chain['index']}: flops {middle + 1} and {middle + 2} swapped"
 
 
-def prepare_netlist(text, wrapped, scan_inputs):
+def prepare_netlist(text, models, scan_inputs):
     """Maps cells to the simulation's models and applies the new SI nets."""
     def cell(match):
         master, name, pins = match.groups()
         key = name.strip().lstrip("\\")
         if key in scan_inputs:
             pins = re.sub(r"\.SI\([^()]*\)", f".SI({scan_inputs[key]})", pins)
-        if master == FLOP:
-            master = "scan_flop"
-        elif master not in wrapped:
-            master = re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", master)
-        return f" {master} {name} ({pins});"
+        return f" {model_of(master, models)} {name} ({pins});"
 
     return INSTANCE.sub(cell, text)
 
@@ -115,6 +183,7 @@ def write_bench(chains, path, note):
         "  int state_errors [CHAINS];",
         "",
         "  int failed;",
+        "  bit passed;",
         "",
         "  // After shift c (from 0), the flop at position p (from 1) holds pattern bit c - p + 1, inverted p times.",
         "  // Two flops in each other's places hold the wrong bits at about every second shift.",
@@ -170,11 +239,13 @@ def write_bench(chains, path, note):
         "    begin",
         "      failed = 0;",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
-        "        if (flush_errors[chain] != 0 || state_errors[chain] != 0)",
+        "        passed = flush_errors[chain] == 0 && state_errors[chain] == 0",
+        "                 && flush_bits[chain] == CYCLES - length[chain] + 1;",
+        "        if (!passed)",
         "          failed++;",
         '        $display("chain %2d %-8s %3d flops, %s: flush %0d of %0d bits wrong, %0d flop states wrong  %s", chain, domain[chain],',
         '                 length[chain], length[chain][0] ? "inverting" : "true     ", flush_errors[chain], flush_bits[chain],',
-        '                 state_errors[chain], flush_errors[chain] == 0 && state_errors[chain] == 0 ? "pass" : "FAIL");',
+        '                 state_errors[chain], passed ? "pass" : "FAIL");',
         "      end",
         "      if (failed == 0)",
         '        $display("SCAN PASS: %0d chains", CHAINS);',
@@ -193,29 +264,34 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--cells", nargs="*", default=[], help="models of cells kept under their own name")
+    parser.add_argument("--models", nargs="+", required=True, help="Verilog files of the simulation's cell models")
+    parser.add_argument("--cell-table", help="cells by master in the database the netlist was written from")
     parser.add_argument("--out", required=True)
     parser.add_argument("--break", dest="break_kind", choices=["cut", "swap"])
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
-    wrapped = {Path(cell).stem for cell in arguments.cells}
+    models = {name for path in arguments.models for name in MODULE.findall(Path(path).read_text())}
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     text = Path(arguments.netlist).read_text()
+    instances = [(master, name.strip().lstrip("\\"), pins) for master, name, pins in INSTANCE.findall(text)]
+
+    check_cells(Counter(master for master, name, pins in instances), models, arguments.cell_table)
+    check_ports(instances, text, chains)
 
     # every scan flop of the netlist on one chain, once
-    netlist_flops = {match.group(2).strip().lstrip("\\") for match in INSTANCE.finditer(text) if match.group(1) == FLOP}
+    netlist_flops = {name for master, name, pins in instances if is_scan_flop(master)}
     listed = Counter(flop for chain in chains for flop in chain["flops"])
     twice = [flop for flop, count in listed.items() if count > 1]
     missing = netlist_flops - set(listed)
     unknown = set(listed) - netlist_flops
     if twice or missing or unknown:
-        sys.exit(f"SCAN FAIL: chain list against netlist: {len(missing)} scan flops on no chain, "
-                 f"{len(twice)} listed twice, {len(unknown)} listed but not in the netlist")
+        fail(f"chain list against netlist: {len(missing)} scan flops on no chain, "
+             f"{len(twice)} listed twice, {len(unknown)} listed but not in the netlist")
 
     scan_inputs, note = break_chain(text, arguments.break_kind, chains)
-    (out / "oba_scan.v").write_text(prepare_netlist(text, wrapped, scan_inputs))
+    (out / "oba_scan.v").write_text(prepare_netlist(text, models, scan_inputs))
     write_bench(chains, out / "scan_tb.sv", note)
 
 
