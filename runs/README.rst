@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Figures are the flow's own reports at the stage reached: WNS and TNS for
 clk_core at the slow corner with 5% derate (ps), hold WNS at the fast corner (ps), global-route overflow, DRC count, and
-the standard-cell area (um2, macros excluded). A dash means the stage was not reached. Each run has its record beside
+the standard-cell area (um2, macros excluded). A dash means the stage was not reached. r09's DRC figure is the
+detailed router's violation count after its first iteration, not a finished route. Each run has its record beside
 this file.
 
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========
@@ -17,4 +18,5 @@ r05   Scan chains on a copy of r04        placement    -          -            -
 r06   First clock trees on a copy of r04  CTS          -12.6      -164         +9.6      -          -     +2.4% on r04
 r07   Scan and clock trees in the flow    CTS          +1.0       0            +9.0      -          -     +2.1% on r04
 r08   Tree builder trials on r07's copy   CTS          -          -            -         -          -     -
+r09   Routing of r07 (not finished)       global route +0.06      0            +10.0     0          35,856 17,483
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========
