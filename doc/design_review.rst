@@ -78,7 +78,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        middle of the west edge.
      - Runs r07 and r08 with scripts/clock_report.tcl per domain and corner: clk_core 587 ps at the slow corner in
        the flow's tree (r07) and 489 ps at best from the builder's settings (r08), so the limit is missed and the
-       hand-built trunk is still to be tried. The routed figures are those of the sign-off run.
+       hand-built trunk is still to be tried. There are no routed figures yet (run r09 did not finish detailed
+       routing).
    * - 10
      - 1,840 SRAM inputs need thousands of hold buffers, so the cell count lands well above the estimate.
      - serious
@@ -133,4 +134,5 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Stream flops on an early branch of the clk_core tree (about 290 ps), SLVT flops and buffers there, and the
        insertion included in port timing before the tree.
-     - Run r07 built no early branch; the sign-off run's func and capture timing gives the stream outputs' slack.
+     - Run r07 built no early branch; the stream outputs' slack waits for routed timing in func and capture (run r09
+       did not finish detailed routing).
