@@ -96,10 +96,35 @@ Cause and next step
 -------------------
 
 The global route is far from full (17% of the resources, 31% of M2), yet the detailed router leaves most of its
-violations on M2 and M3 at pin access (end-of-line keep-outs, shorts and re-checks). The router's marker report is written only at later
-iterations, so where the violations lie was not read. The picture shows logic packed into the channels between the
-frame-store macros and along the SRAMs' pin edges, where the hold buffers of run r07 (10,296 in all) also sit; that
-is the likely cause, not yet confirmed. For the next pass: spread the cells at detailed
-placement (a one-site padding), reserve more of M2 and M3 at global routing so that the estimate matches what pin
+violations on M2 and M3 at pin access (end-of-line keep-outs, shorts and re-checks). The router's marker report is
+written only at later iterations, so where the violations lie was not read. Cell density in 10 um bins of the
+global-route database (scripts/bin_density.py; taps and buffers included, macro area taken out) is 49% at the
+median, but eight bins reach
+80 to 87%, all in the south of the logic between x = 90 and 160 um, and each of them holds 44 to 87 of the 10,296
+hold buffers against 22 in the average bin. Those bins are the likely sites of the pin-access violations; that is
+not yet confirmed.
+
+.. code-block:: text
+
+   461 bins of 10 um, median density 0.49, 10296 hold buffers, 22.3 a bin on average
+   density 0.87  x 120-130 um  y 10-20 um  hold buffers 86
+   density 0.86  x 110-120 um  y 20-30 um  hold buffers 71
+   density 0.86  x 120-130 um  y 20-30 um  hold buffers 87
+   density 0.85  x 100-110 um  y 20-30 um  hold buffers 73
+   bins over 0.80: 8, over 0.70: 22
+
+The same script with a window counts what the hold buffers there drive. In x = 100 to 130 um, y = 0 to 30 um, 454
+of the 734 drive the SI pins of u_activity's scan flops and 252 drive other hold buffers, so nearly all of them pad
+scan links in shift, where chains stitched by location join flops on differently delayed branches of the clk_core
+tree:
+
+.. code-block:: text
+
+   734 hold buffers in x 100-130 um, y 0-30 um
+   they drive: SDFHx1/SI 454, another hold buffer 252, BUFx2/A 19, SDFHx1/D 8, INVx1/A 1
+   in units: u_activity 454, u_ingest 8, input148 1, input149 1
+
+For the next pass: stitch each chain along the clock tree's leaf nets, so that neighbours on a chain share a clock
+branch, and spread the cells at detailed placement (a one-site padding), reserve more of M2 and M3 at global routing so that the estimate matches what pin
 access leaves, clock the SRAMs a level early so that their write-data pins need fewer hold buffers, and judge each
 change at the first detailed-route iteration's violation count.
