@@ -19,4 +19,5 @@ r06   First clock trees on a copy of r04  CTS          -12.6      -164         +
 r07   Scan and clock trees in the flow    CTS          +1.0       0            +9.0      -          -     +2.1% on r04
 r08   Tree builder trials on r07's copy   CTS          -          -            -         -          -     -
 r09   Routing of r07 (not finished)       global route +0.06      0            +10.0     0          35,856 17,483
+r10   Chains grouped by clock net         CTS          +0.2       0            +9.2      -          -     +1.2% on r04
 ===== =================================== ============ ========== ============ ========= ========== ===== ===========

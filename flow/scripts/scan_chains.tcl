@@ -178,10 +178,30 @@ for {} { $spare > 0 } { incr spare -1 } {
   dict incr chain_counts $longest
 }
 
+# Keeps the units of one clock net (one clock gate's flops, or the domain's
+# ungated ones) together, in the order of each net's first unit. A link between
+# two gates' branches needs hold buffers in shift: grouping halved them in run
+# r10, for twice the link length.
+proc group_by_clock { ordered } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach unit $ordered {
+    set first [lindex [lindex $unit 2] 0]
+    set net [[[$block findInst $first] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $unit
+  }
+  set result {}
+  dict for { net members } $groups {
+    lappend result {*}$members
+  }
+  return $result
+}
+
 # order by location
 # A domain's flops are cut into horizontal stripes of equal count, one a
 # chain. Each chain runs west along the lower half of its stripe and back east
-# along the upper half, so both of its ends lie toward the east pins.
+# along the upper half, so both of its ends lie toward the east pins, with the
+# flops of each clock net together inside each half.
 set chains {}
 dict for { domain domain_units } $units {
   set count [dict get $counts $domain]
@@ -195,8 +215,8 @@ dict for { domain domain_units } $units {
   }
   foreach stripe $stripe_units {
     set half [expr { [llength $stripe] / 2 }]
-    set lower [lsort -integer -decreasing -index 0 [lrange $stripe 0 [expr { $half - 1 }]]]
-    set upper [lsort -integer -index 0 [lrange $stripe $half end]]
+    set lower [group_by_clock [lsort -integer -decreasing -index 0 [lrange $stripe 0 [expr { $half - 1 }]]]]
+    set upper [group_by_clock [lsort -integer -index 0 [lrange $stripe $half end]]]
     set order {}
     set height 0
     foreach unit [concat $lower $upper] {
