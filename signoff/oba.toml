@@ -1,5 +1,7 @@
 include = "signoff/oba.limits.toml"
 design = "design.json"
+# about 110,000 cells after the tree and repairs: every tool's time-out is four times the default
+patience = 4
 
 # -D final=... judges another database of the same flow, such as a copy taken before routing
 [vars]
@@ -159,6 +161,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Outside shift nothing beyond the block reads scan_out; each port keeps the
+# result stream's budget against the clock of its own chain.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.4]
 
 # VDD and VSS bumps, 50 um apart per rail, on the M9 straps ('make power-sources')
 [power]

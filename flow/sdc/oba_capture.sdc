@@ -49,13 +49,20 @@ set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wd
 set_output_delay {*}$outside -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
+# scan chains
+# Outside shift the test logic beyond the block does not read scan_out; each
+# scan_out port keeps the result stream's budget against the clock of its
+# chain. scan_in is held still there, with the static test inputs below.
+source [file join [file dirname [info script]] oba_scan_out.tcl]
+
 # resets and capture select
 # In test mode the reset ports reach the logic through the synchronizers'
-# bypass, and test_capture_sel is held from the last shift edge until scan_en
-# rises; one clk_core period bounds their trees.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*]}]
+# bypass, test_capture_sel is held from the last shift edge until scan_en
+# rises, and scan_in is not read while scan_en is low; one clk_core period
+# bounds their trees.
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*] scan_in[*]}]
 # The same inputs have no hold relation to any clock.
-set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*]}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*] scan_in[*]}]
 
 # crossings
 # Each capture pulses one domain only: after scan_en falls, the clock

@@ -48,13 +48,20 @@ set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wd
 set_output_delay {*}$outside -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
+# scan chains
+# Outside shift the test logic beyond the block does not read scan_out; each
+# scan_out port keeps the result stream's budget against the clock of its
+# chain. scan_in is held still there, with the static test inputs below.
+source [file join [file dirname [info script]] oba_scan_out.tcl]
+
 # resets and static test inputs
 # Resets assert asynchronously and are released through each domain's reset
-# synchronizer; scan_en and test_capture_sel hold still in functional operation.
+# synchronizer; scan_en, test_capture_sel and scan_in hold still in functional
+# operation.
 # One clk_core period bounds their trees, which reach every domain.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en test_capture_sel[*]}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en test_capture_sel[*] scan_in[*]}]
 # The same inputs have no hold relation to any clock.
-set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en test_capture_sel[*]}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en test_capture_sel[*] scan_in[*]}]
 
 # crossings between clk_core and clk_fe
 # Energy records and window words cross in the two-clock FIFOs by Gray

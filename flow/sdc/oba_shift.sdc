@@ -26,10 +26,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # mode
-# The three controllers pass scan_clk, and every scan flop and clock gate
-# takes its scan input.
+# The three controllers pass scan_clk, and every scan flop takes its scan
+# input. scan_en is held at the scan flops' SE pins, not at the port: OpenSTA
+# passes no rising edge through a clock gate whose SE input is a constant 1,
+# and the design's clock gates and the controllers' gates take scan_en on SE,
+# so a constant at the port left every register untimed in this mode (run
+# r11: no scan path reached the timing reports, and scan_out was an
+# unconstrained endpoint). Each gate passes scan_clk while its SE is high.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
 # controllers
 # While scan_en is high each controller's sequence stays in SHIFT with its
@@ -37,10 +42,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_clock_*.u_mux.u_cell/B2}]
 # The scan leg is on for the same reason.
 set_case_analysis 1 [get_pins {u_clock_*.u_mux.u_cell/A2}]
-# The gate opens through its test pin while its enable register stays low.
-set_case_analysis 1 [get_pins {u_clock_*.u_gate.u_cell/SE}]
-# The gate's enable register stays low until a capture sequence starts.
-set_case_analysis 0 [get_pins {u_clock_*.u_gate.u_cell/ENA}]
+# Each gate opens through its test pin, which follows scan_en, while its
+# enable register (gate_open_q) stays low until a capture sequence starts.
+# Neither gate input is held here: OpenSTA gives a gate whose ENA or SE is
+# constant no rising edge at its output.
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,10 +66,28 @@ set_input_delay {*}$outside -min 0 [get_ports {fe_valid fe_data[*] res_tready re
 set_output_delay {*}$outside -max 2000 [get_ports {res_tdata[*] res_tvalid res_tlast reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_tdata[*] res_tvalid res_tlast reg_ack reg_rdata[*]}]
 
-# resets and capture select
-# The tester holds the resets inactive and test_capture_sel still while
-# shifting; in test mode the resets reach the logic through the synchronizers'
-# bypass. One scan_clk period bounds their trees.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*]}]
+# resets, scan enable and capture select
+# The tester holds the resets inactive, scan_en high and test_capture_sel
+# still while shifting; in test mode the resets reach the logic through the
+# synchronizers' bypass. One scan_clk period bounds their trees.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en test_capture_sel[*]}]
 # The same inputs have no hold relation to scan_clk.
-set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n test_capture_sel[*]}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n scan_en test_capture_sel[*]}]
+
+# scan flops' functional inputs
+# With SE high a scan flop's next state is its SI input alone (the cell's
+# function selects SI over D), so the hold check of a register-to-register
+# path into a D pin describes no transfer; the scan shift simulation flushes
+# every chain of the final netlist with scan_en high. The flow's constraints
+# carry the same exception. Paths from the ports keep their hold check, under
+# the tester's budget.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+
+# controllers' gates
+# The controller registers that drive each gate's ENA and SE (gate_open_q and
+# functional_leg_q, both low throughout shift) run on the functional clocks
+# and reach the gate, which scan_clk clocks here, across clocks. One scan_clk
+# period bounds them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core clk_fe clk_reg}] -to [get_pins {u_clock_*.u_gate.u_cell/ENA u_clock_*.u_gate.u_cell/SE}]
+# They hold still while scan_clk runs, so they have no hold relation to it.
+set_false_path -hold -from [get_clocks {clk_core clk_fe clk_reg}] -to [get_pins {u_clock_*.u_gate.u_cell/ENA u_clock_*.u_gate.u_cell/SE}]
