@@ -1,8 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Runs repeat exactly only at a fixed thread count: the stages up to placement
-# run on 4 threads, the clock tree, routing and final stages on 8.
+# run on 4 threads, the clock tree, global routing and final stages on 8, and
+# detailed routing, which is most of the run, on 14.
 NUM_CORES ?= 4
 LATE_CORES ?= 8
+ROUTE_CORES ?= 14
+# From the clock tree on, detailed placement keeps one site free on each side
+# of every cell for M1 pin access (run r09's detailed routing left most of its
+# violations at pin access on M2). Placement itself keeps no padding; the
+# setting goes on the command line of those stages only, so that it needs no
+# new placement.
+LATE_PLACE_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1
+# Detailed routing runs its first pass only (iteration 0, about an hour on 14
+# threads at this size): the later passes took longer each in run r09, and the
+# route would not end within a working session. The markers it leaves stand in
+# sign-off's routing and drc checks.
+ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=0
 RTL_DIR ?= rtl
 BUILD ?= build/oba
 SIGNOFF_CONFIG ?= signoff/oba.toml
@@ -36,16 +49,17 @@ FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
 # anyway, and with it every later one whose input it rewrites.
-# $(1) stage, $(2) stage before, $(3) result before, $(4) inputs, $(5) result, $(6) ORFS steps, $(7) threads
+# $(1) stage, $(2) stage before, $(3) result before, $(4) inputs, $(5) result, $(6) ORFS steps, $(7) threads,
+# $(8) more ORFS variables (part of the key)
 define stage
 .PHONY: $(1)
 $(1): $(2)
 	@mkdir -p $(KEYS)
-	@key=$$$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS)$(if $(7), $(7))'; sha1sum $(3) $(4); } | sha1sum | cut -c1-16 ); \
+	@key=$$$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS)$(if $(7), $(7))$(if $(8), $(8))'; sha1sum $(3) $(4); } | sha1sum | cut -c1-16 ); \
 	if [ -z "$(filter $(1),$(FORCE))" ] && [ -f $(5) ] && [ "$$$$key" = "$$$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(5) kept"; \
 	else \
-	  rm -f $(KEYS)/$(1).key && $(ORFS) $(if $(7),NUM_CORES=$(7)) $(6) && echo $$$$key > $(KEYS)/$(1).key; \
+	  rm -f $(KEYS)/$(1).key && $(ORFS) $(if $(7),NUM_CORES=$(7)) $(8) $(6) && echo $$$$key > $(KEYS)/$(1).key; \
 	fi
 endef
 
@@ -54,9 +68,9 @@ $(eval $(call stage,synth,,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-cano
 $(eval $(call stage,floorplan,synth,$(RESULTS)/1_synth.odb,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan))
 $(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES)))
-$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS),$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES)))
-$(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LATE_CORES)))
+$(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES),$(LATE_PLACE_VARS)))
+$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS) flow/scripts/grt_pre.tcl,$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES),$(LATE_PLACE_VARS)))
+$(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(ROUTE_VARS)))
 $(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(LATE_CORES)))
 
 # checks on the placed design
@@ -76,8 +90,8 @@ check-floorplan: $(PLACED_TARGET)
 	$(CHECK_FLOORPLAN) --config flow/config.mk
 
 # The check must fail on a configuration with signals up to M8, on the
-# coefficient memory moved 5 um off the east core edge, and on a macro's VDD pin
-# taken off its net.
+# coefficient memory moved 5 um off the east core edge, on a macro's VDD pin
+# taken off its net, and on a signal net routed on M8.
 check-floorplan-fails: $(PLACED_TARGET)
 	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/config_m8.mk
 	if $(CHECK_FLOORPLAN) --config $(BUILD)/config_m8.mk > $(BUILD)/check_m8.log; then exit 1; fi
@@ -86,6 +100,8 @@ check-floorplan-fails: $(PLACED_TARGET)
 	grep "MISS  macros:east_column/u_estimator.u_coef_ram.u_macro" $(BUILD)/check_moved.log
 	if $(CHECK_FLOORPLAN) --config flow/config.mk --disconnect-supply u_estimator.u_coef_ram.u_macro > $(BUILD)/check_supply.log; then exit 1; fi
 	grep "MISS  grid:supply_pins" $(BUILD)/check_supply.log
+	if $(CHECK_FLOORPLAN) --config flow/config.mk --wire-on-m8 > $(BUILD)/check_wire_m8.log; then exit 1; fi
+	grep "MISS  layers:signal_wires" $(BUILD)/check_wire_m8.log
 
 # flow tools on the current database
 .PHONY: orfs-%

@@ -10,11 +10,24 @@ export PRE_CTS_TCL = $(OBA_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(OBA_FLOW)/scripts/cts_post.tcl
 export OBA_FLOW_SDC = $(OBA_FLOW)/sdc/oba_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# The tree builder's settings from the best of run r08's trials (t10): SLVT BUFx24 at the root and along the trunk,
+# 80 um between buffers, leaf clusters of 30 flops within 50 um. CTS_ARGS replaces CTS_BUF_LIST's flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL \
+	-distance_between_buffers 80 -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+	-macro_clustering_size 10 -macro_clustering_max_diameter 30
+# The design's clock gates (from synthesis, ICGx2 RVT) become this stronger SLVT gate ahead of the build: in run
+# r08 the largest gates drive up to 298 flops and set the deepest clk_core branch.
+export OBA_DESIGN_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 # Port budgets follow the built tree, so repair waits for the post hook, which
 # reads the constraints again with clock_tree_built set.
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # routing
+# The global router's layer adjustments move short wires off M2 and M3, where run r09's detailed routing left most of
+# its 35,856 violations after the first iteration (pin access and end-of-line rules), while global routing left M4
+# to M7 at 17% use and less. Only this stage reads them; placement keeps the floorplan's 0.25 on every layer.
+export PRE_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_pre.tcl
 # repair buffers added at global routing join the supplies too (1,238 supply pins were left off in run r09)
 export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 export POST_FILLCELL_TCL = $(OBA_FLOW)/scripts/supplies.tcl

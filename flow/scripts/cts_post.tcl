@@ -1,10 +1,51 @@
 # Clock tree completion and timing repair
 
+# clock ports straight to their controllers
+# The builder buffers each port's net down to the controller's multiplexer and enable flops, a few cells beside
+# the pin; the two buffers ahead of clk_core's multiplexer took 39 ps (run r08). They are taken out, and each
+# load goes back on the port's net.
+set block [ord::get_db_block]
+foreach port {clk_core clk_fe clk_reg scan_clk} {
+  set root [[$block findBTerm $port] getNet]
+  set buffers {}
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [lsearch -glob $::env(OBA_CLOCK_CONTROLLERS) [lindex [split [$inst getName] .] 0]] < 0} {
+        lappend buffers $inst
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  foreach load $sinks {
+    if {[$load getNet] ne $root} {
+      $load disconnect
+      $load connect $root
+    }
+  }
+  foreach buffer $buffers {
+    set output [[$buffer getFirstOutput] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && $output ne $root && [$output getITermCount] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "clock port $port: [llength $buffers] buffers taken out, [llength $sinks] loads on the port's net"
+}
+
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own beside the nearest buffer on the ungated tree that drives registers, fed
 # from that buffer's input net. The SRAM's wire then loads no register branch (hung straight on the shared net,
 # three SRAMs slowed one branch by 170 ps), and the SRAM is clocked about as early as the registers around it.
-set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set index 0

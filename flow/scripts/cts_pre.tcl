@@ -5,6 +5,20 @@
 # the scan_out buffers that the script adds. The chain list goes to the results folder.
 source $::env(OBA_FLOW)/scripts/scan_chains.tcl
 
+# design clock gates
+# Synthesis gives each enable an ICGx2 RVT gate; the largest drive up to 298 flops and set the deepest clk_core
+# branch (run r08). They become the stronger SLVT gate ahead of the build; the controllers' gates stay as they are.
+set gate_master [[ord::get_db] findMaster $::env(OBA_DESIGN_CLOCK_GATE)]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -glob $::env(OBA_CLOCK_CONTROLLERS) [lindex [split $name .] 0]] < 0} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "design clock gates to $::env(OBA_DESIGN_CLOCK_GATE): $swapped"
+
 # clock wire estimate
 # The platform estimates clock wires at 51 ohm/um, the thin layers' value; the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5
