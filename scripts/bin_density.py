@@ -11,6 +11,16 @@ import sys
 import odb
 
 
+def add_macro_area(macro_area, box, micron, bin_um):
+    """Adds a macro's area to each bin it covers (bins keyed by column and row)."""
+    for column in range(int(box.xMin() / micron // bin_um), int(box.xMax() / micron // bin_um) + 1):
+        for row in range(int(box.yMin() / micron // bin_um), int(box.yMax() / micron // bin_um) + 1):
+            width = min(box.xMax() / micron, (column + 1) * bin_um) - max(box.xMin() / micron, column * bin_um)
+            height = min(box.yMax() / micron, (row + 1) * bin_um) - max(box.yMin() / micron, row * bin_um)
+            if width > 0 and height > 0:
+                macro_area[(column, row)] += width * height
+
+
 def main():
     arguments = [argument for argument in sys.argv[1:] if argument != "--"]
     database = odb.dbDatabase.create()
@@ -25,13 +35,7 @@ def main():
     for inst in block.getInsts():
         box = inst.getBBox()
         if inst.getMaster().isBlock():
-            # macro area comes off each bin it covers
-            for column in range(int(box.xMin() / micron // bin_um), int(box.xMax() / micron // bin_um) + 1):
-                for row in range(int(box.yMin() / micron // bin_um), int(box.yMax() / micron // bin_um) + 1):
-                    width = min(box.xMax() / micron, (column + 1) * bin_um) - max(box.xMin() / micron, column * bin_um)
-                    height = min(box.yMax() / micron, (row + 1) * bin_um) - max(box.yMin() / micron, row * bin_um)
-                    if width > 0 and height > 0:
-                        macro_area[(column, row)] += width * height
+            add_macro_area(macro_area, box, micron, bin_um)
             continue
         centre_x = (box.xMin() + box.xMax()) / 2 / micron
         centre_y = (box.yMin() + box.yMax()) / 2 / micron

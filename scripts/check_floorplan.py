@@ -221,6 +221,40 @@ def pins(block, core):
     check(offset <= 0.1 * (core[3] - core[1]), "pins:clk_core_middle", f"{offset:.2f} um from the west edge's middle")
 
 
+def top_wire_level(wire):
+    """The highest routing level that a routed net's wire or its vias reach."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    top = 0
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation == odb.dbWireDecoder.TECH_VIA:
+            top = max(top, decoder.getTechVia().getTopLayer().getRoutingLevel())
+        elif operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                           odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
+            layer = decoder.getLayer()
+            if layer is not None:
+                top = max(top, layer.getRoutingLevel())
+        operation = decoder.next()
+    return top
+
+
+def plant_m8_wire(block):
+    """A planted fault: one new signal net routed 10 um along M8 in the middle of the core."""
+    layer = block.getDataBase().getTech().findLayer("M8")
+    net = odb.dbNet_create(block, "planted_m8_net")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(layer, "ROUTED")
+    box = block.getCoreArea()
+    x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    encoder.addPoint(x, y)
+    encoder.addPoint(x + 10 * block.getDbUnitsPerMicron(), y)
+    encoder.end()
+    print("planted fault: net planted_m8_net routed on M8")
+
+
 def layers(block, settings):
     check(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, "layers:signal_top",
           f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}")
@@ -235,14 +269,8 @@ def layers(block, settings):
                 for box in swire.getWires():
                     if not box.isVia() and max(box.getDX(), box.getDY()) >= STRAP_UM * block.getDbUnitsPerMicron():
                         supply.add(box.getTechLayer().getName())
-        elif net.getWire() is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(net.getWire())
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getRoutingLevel() > int(TOP_SIGNAL_LAYER[1:]):
-                    high.add(net.getName())
+        elif net.getWire() is not None and top_wire_level(net.getWire()) > int(TOP_SIGNAL_LAYER[1:]):
+            high.add(net.getName())
     check(not high, "layers:signal_wires", f"signal nets above {TOP_SIGNAL_LAYER}: {len(high)}")
     check(supply == SUPPLY_LAYERS, "layers:supply", f"rails and straps on {' '.join(sorted(supply))}")
 
@@ -386,6 +414,8 @@ def main():
                         help="move one macro east before checking, to see the check fail")
     parser.add_argument("--disconnect-supply", metavar="NAME",
                         help="take one macro's VDD pin off its net before checking, to see the check fail")
+    parser.add_argument("--wire-on-m8", action="store_true",
+                        help="add a signal net with a 10 um wire on M8 before checking, to see the check fail")
     arguments = parser.parse_args([argument for argument in sys.argv[1:] if argument != "--"])
 
     settings = read_config(arguments.config)
@@ -393,6 +423,8 @@ def main():
     core = outline(block, read_block(arguments.synth))
     macros(block, core, settings, arguments.move_macro)
     pins(block, core)
+    if arguments.wire_on_m8:
+        plant_m8_wire(block)
     layers(block, settings)
     if arguments.disconnect_supply:
         block.findInst(arguments.disconnect_supply).findITerm("VDD").disconnect()
