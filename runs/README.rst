@@ -3,21 +3,24 @@ Runs
 
 One row per run that decided something. Figures are the flow's own reports at the stage reached: WNS and TNS for
 clk_core at the slow corner with 5% derate (ps), hold WNS at the fast corner (ps), global-route overflow, DRC count, and
-the standard-cell area (um2, macros excluded). A dash means the stage was not reached. r09's DRC figure is the
-detailed router's violation count after its first iteration, not a finished route. Each run has its record beside
+the standard-cell area (um2, macros excluded). A dash means the stage was not reached. The DRC figures of r09, r11
+and r12 are the detailed router's violation count after its first iteration, not a finished route. r11's timing is
+sign-off's (extracted, slow corner for setup, fast for hold); r12's is the flow's after global-route repair. Each run has its record beside
 this file.
 
-===== =================================== ============ ========== ============ ========= ========== ===== ===========
-Run   What                                Stage        WNS        TNS          Hold WNS  Overflow   DRC   Cell area
-===== =================================== ============ ========== ============ ========= ========== ===== ===========
-r01   First synthesis, SLICERS 4 and 2    synthesis    -          -            -         -          -     13,400
-r02   First placement at 1.125 GHz        placement    -21.9      -743.7       -         -          -     15,757
-r03   Mutants with the stress run         bench        -          -            -         -          -     -
-r04   Placement, every unit re-pipelined  placement    +39.5      0            -         -          -     15,649
-r05   Scan chains on a copy of r04        placement    -          -            -         -          -     -
-r06   First clock trees on a copy of r04  CTS          -12.6      -164         +9.6      -          -     +2.4% on r04
-r07   Scan and clock trees in the flow    CTS          +1.0       0            +9.0      -          -     +2.1% on r04
-r08   Tree builder trials on r07's copy   CTS          -          -            -         -          -     -
+===== =================================== ============ ========== ============ ========= ========== ====== ===========
+Run   What                                Stage        WNS        TNS          Hold WNS  Overflow   DRC    Cell area
+===== =================================== ============ ========== ============ ========= ========== ====== ===========
+r01   First synthesis, SLICERS 4 and 2    synthesis    -          -            -         -          -      13,400
+r02   First placement at 1.125 GHz        placement    -21.9      -743.7       -         -          -      15,757
+r03   Mutants with the stress run         bench        -          -            -         -          -      -
+r04   Placement, every unit re-pipelined  placement    +39.5      0            -         -          -      15,649
+r05   Scan chains on a copy of r04        placement    -          -            -         -          -      -
+r06   First clock trees on a copy of r04  CTS          -12.6      -164         +9.6      -          -      +2.4% on r04
+r07   Scan and clock trees in the flow    CTS          +1.0       0            +9.0      -          -      +2.1% on r04
+r08   Tree builder trials on r07's copy   CTS          -          -            -         -          -      -
 r09   Routing of r07 (not finished)       global route +0.06      0            +10.0     0          35,856 17,483
-r10   Chains grouped by clock net         CTS          +0.2       0            +9.2      -          -     +1.2% on r04
-===== =================================== ============ ========== ============ ========= ========== ===== ===========
+r10   Chains grouped by clock net         CTS          +0.2       0            +9.2      -          -      +1.2% on r04
+r11   r10 with t10's tree, to GDS         sign-off     -10.3      -27.5        -6.6      0          32,577 17,586
+r12   Larger clock gates, density 0.50    DRT pass 0   +0.96      0            +10.0     0          29,911 17,819
+===== =================================== ============ ========== ============ ========= ========== ====== ===========
