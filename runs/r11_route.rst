@@ -1,7 +1,7 @@
 Run r11: clock trees from trial t10, padded cells, first routed database
 ========================================================================
 
-``make route`` at commit 70a4e04 and later (RTL of commit 372e2b2, placement of run r07 unchanged): the clock
+``make route`` with the flow of commit 2447d57 (RTL of commit 372e2b2, placement of run r07 unchanged): the clock
 tree step with run r10's chains and run r08's best tree settings, global routing with M2 and M3 held back, and one
 pass of detailed routing. Every figure below is from this run's logs (build/logs/r11_*.log, not committed).
 
@@ -142,7 +142,7 @@ Whole sign-off run
 ``signoff run signoff/oba.toml --record -j 10`` (signoff 1.6d) on the final database, 54 minutes, recorded in
 runs/signoff.csv: **SIGNOFF FAIL**, 21 checks passed, 8 failed (routing, ir, drc, lvs, slack, clocks, electrical,
 constrained), 5 not applicable (frozen, antenna, rebuilt, levels, record: the first record). The mode constraints of
-that run are those of commit 4134a69.
+that run were an earlier draft, never committed, of those of commit efd4bc6.
 
 .. code-block:: text
 
@@ -176,7 +176,7 @@ check's unconstrained scan_out endpoints in shift showed it.
 Mode constraints judged again
 -----------------------------
 
-The mode constraints were then mended (commit d1e2d22 and later): in shift, scan_en is held at the scan flops' SE
+The mode constraints were then mended (commit efd4bc6): in shift, scan_en is held at the scan flops' SE
 pins and the controllers' gates keep free ENA and SE inputs, bounded across clocks, so scan_clk reaches every
 register; register-to-register paths into D pins, which SE deselects while shifting, have no hold check there. In
 func and capture scan_in joins the static test inputs and each scan_out port is timed against its own chain's clock

@@ -2,7 +2,7 @@ Run r12: larger clock gates and a lower placement density, judged at the first r
 ============================================================================================
 
 A trial of two fixes for run r11's routing markers, in a build folder of its own from synthesis to the first pass of
-detailed routing, with the flow of commit 4134a69 and two settings on make's command line (not committed):
+detailed routing, with the flow of commit 2447d57 and two settings on make's command line (not committed):
 
 - ``OBA_CLOCK_GATE_MIN_FLOPS=16`` (4 in the flow): synthesis gives a clock gate only to an enable that serves 16
   registers or more. Run r11's tree builder put a root buffer and two or more branch buffers under each of its 621
