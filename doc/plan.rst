@@ -452,8 +452,9 @@ the first 10 um of each channel's open end, where global routing would otherwise
 Pins: fe_valid and fe_data[0] to [47] run west to east along the south edge in bit order, the stream east of them on
 the same edge; clocks (clk_core at the middle of the west edge), resets, the register port and test controls on the
 west; the scan chains on the east, below the macro column. Signals use M1 to M7. The grid has M1 and M2 rails, M5
-straps over the macros (whose supply pins are M4 stripes), and M8 and M9 straps fed from bumps on a 50 um pitch per
-rail.
+straps over the macros (whose supply pins are M4 stripes), M6 and M7 straps, and M8 and M9 straps fed from bumps on a
+50 um pitch per rail. The M6 and M7 straps were added at run r13: without them (run r11) the M5 to M8 via stacks broke
+the maximum M6 width and V7 enclosure rules, and static drop reached 7.97% on VDD and 13.93% on VSS against 3%.
 
 Sizes and margins
 -----------------

@@ -6,7 +6,7 @@ patience = 4
 # -D final=... judges another database of the same flow, such as a copy taken before routing
 [vars]
 results = "build/oba/results/asap7/oba/base"
-final = "build/oba/results/asap7/oba/base/6_final"
+final = "build/oba/results/asap7/oba/eco/6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -172,8 +172,8 @@ output_ns = [0.0, 0.4]
 # VDD and VSS bumps, 50 um apart per rail, on the M9 straps ('make power-sources')
 [power]
 mode = "func"
-sources.VDD = [["M9", 20.110, 36.265], ["M9", 70.110, 36.265], ["M9", 120.110, 36.265], ["M9", 170.110, 36.265], ["M9", 220.110, 36.265], ["M9", 270.110, 36.265], ["M9", 320.110, 36.265], ["M9", 20.110, 86.265], ["M9", 70.110, 86.265], ["M9", 120.110, 86.265], ["M9", 170.110, 86.265], ["M9", 220.110, 86.265], ["M9", 270.110, 86.265], ["M9", 320.110, 86.265], ["M9", 20.110, 136.265], ["M9", 70.110, 136.265], ["M9", 120.110, 136.265], ["M9", 170.110, 136.265], ["M9", 220.110, 136.265], ["M9", 270.110, 136.265], ["M9", 320.110, 136.265]]
-sources.VSS = [["M9", 57.610, 11.265], ["M9", 107.610, 11.265], ["M9", 157.610, 11.265], ["M9", 207.610, 11.265], ["M9", 257.610, 11.265], ["M9", 307.610, 11.265], ["M9", 57.610, 61.265], ["M9", 107.610, 61.265], ["M9", 157.610, 61.265], ["M9", 207.610, 61.265], ["M9", 257.610, 61.265], ["M9", 307.610, 61.265], ["M9", 57.610, 111.265], ["M9", 107.610, 111.265], ["M9", 157.610, 111.265], ["M9", 207.610, 111.265], ["M9", 257.610, 111.265], ["M9", 307.610, 111.265]]
+sources.VDD = [["M9", 20.110, 36.805], ["M9", 70.110, 36.805], ["M9", 120.110, 36.805], ["M9", 170.110, 36.805], ["M9", 220.110, 36.805], ["M9", 270.110, 36.805], ["M9", 320.110, 36.805], ["M9", 20.110, 86.805], ["M9", 70.110, 86.805], ["M9", 120.110, 86.805], ["M9", 170.110, 86.805], ["M9", 220.110, 86.805], ["M9", 270.110, 86.805], ["M9", 320.110, 86.805], ["M9", 20.110, 136.805], ["M9", 70.110, 136.805], ["M9", 120.110, 136.805], ["M9", 170.110, 136.805], ["M9", 220.110, 136.805], ["M9", 270.110, 136.805], ["M9", 320.110, 136.805]]
+sources.VSS = [["M9", 57.610, 11.805], ["M9", 107.610, 11.805], ["M9", 157.610, 11.805], ["M9", 207.610, 11.805], ["M9", 257.610, 11.805], ["M9", 307.610, 11.805], ["M9", 57.610, 61.805], ["M9", 107.610, 61.805], ["M9", 157.610, 61.805], ["M9", 207.610, 61.805], ["M9", 257.610, 61.805], ["M9", 307.610, 61.805], ["M9", 57.610, 111.805], ["M9", 107.610, 111.805], ["M9", 157.610, 111.805], ["M9", 207.610, 111.805], ["M9", 257.610, 111.805], ["M9", 307.610, 111.805], ["M9", 57.610, 161.805], ["M9", 107.610, 161.805], ["M9", 157.610, 161.805], ["M9", 207.610, 161.805], ["M9", 257.610, 161.805], ["M9", 307.610, 161.805]]
 
 # The controllers' pulse simulation must fail on a controller that passes three capture pulses.
 [[fault]]

@@ -1,7 +1,12 @@
 # Power grid
 # M1 and M2 rails, M5 straps that also cross the macros and meet their M4
-# supply stripes, and an M8 and M9 mesh on which the bumps land. Signals keep
-# M1 to M7; the M5 to M8 vias stack through M6 and M7.
+# supply stripes, M6 and M7 straps, and an M8 and M9 mesh on which the bumps
+# land. Signals keep M1 to M7.
+# Run r11's grid had nothing on M6 and M7: its M5 to M8 via stacks landed M6
+# and M7 pads as tall as the M8 strap, which broke the deck's maximum M6 width
+# (209 markers) and V7 enclosure (42), and the bumps' current reached the cells
+# through those stacks alone (static drop 7.97% on VDD and 13.93% on VSS,
+# against 3%). M6 straps stay under the 0.64 um maximum width.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -12,12 +17,18 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5.45
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 5.45
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+# The M8 and M9 straps run to the die's edges: trimmed to the last crossing strap, VSS's M9 straps ended 16 um below
+# the north edge, under the bump row at y 161.8 um, and its M8 straps 9 um short of the east edge.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5.45 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 5.45 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Vias of the default pitch break the deck's cut spacing above M5.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias of the default pitch break the deck's cut spacing above M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros
