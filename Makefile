@@ -11,16 +11,25 @@ ROUTE_CORES ?= 14
 # setting goes on the command line of those stages only, so that it needs no
 # new placement.
 LATE_PLACE_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1
+# Repair after the tree and at global routing keeps margins that run r11's extracted timing showed it needs: a 20%
+# slew margin (a placement buffer with about 90 loads stood under the limit on estimated wires and reached 0.399 ns
+# against 0.32 once extracted) and 15 ps of setup margin (+0.6 ps on estimated wires became -10.3 ps once routed).
+# Placement and the floorplan's repair keep none, as in run r11.
+LATE_REPAIR_VARS = SLEW_MARGIN=20 SETUP_SLACK_MARGIN=15
 # Detailed routing runs its first pass only (iteration 0, about an hour on 14
 # threads at this size): the later passes took longer each in run r09, and the
 # route would not end within a working session. The markers it leaves stand in
 # sign-off's routing and drc checks.
 ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=0
+# The ECO on the routed block repairs against extracted parasitics with small margins of its own (ps, and percent
+# of the slew and capacitance limits), and routes the nets that it touched with the first pass of the router.
+ECO_VARS = OBA_ECO_SLEW_MARGIN=10 OBA_ECO_HOLD_MARGIN=5 OBA_ECO_SETUP_MARGIN=5 OBA_ECO_ROUTE_END_ITERATION=0
 RTL_DIR ?= rtl
 BUILD ?= build/oba
 SIGNOFF_CONFIG ?= signoff/oba.toml
 
 RESULTS = $(BUILD)/results/asap7/oba/base
+ECO_RESULTS = $(BUILD)/results/asap7/oba/eco
 KEYS = $(BUILD)/keys
 
 # The platform overwrites DONT_USE_CELLS, so it is set on the command line.
@@ -45,6 +54,7 @@ PLACE_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
 LATE_INPUTS = flow/config.mk flow/late.mk flow/orfs.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
 CTS_INPUTS = $(LATE_INPUTS) flow/scripts/cts_pre.tcl flow/scripts/scan_chains.tcl flow/scripts/cts_post.tcl
 FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
+ECO_INPUTS = $(LATE_INPUTS) flow/scripts/eco.tcl
 
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
@@ -68,10 +78,29 @@ $(eval $(call stage,synth,,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-cano
 $(eval $(call stage,floorplan,synth,$(RESULTS)/1_synth.odb,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan))
 $(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES),$(LATE_PLACE_VARS)))
-$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS) flow/scripts/grt_pre.tcl,$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES),$(LATE_PLACE_VARS)))
+$(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS)))
+$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS) flow/scripts/grt_pre.tcl,$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS)))
 $(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(ROUTE_VARS)))
 $(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(LATE_CORES)))
+
+# ECO on the routed block (flow/scripts/eco.tcl): repair against extracted parasitics, then incremental routing.
+# Its result is the flow variant 'eco' (5_route.odb there); the stages before stay in 'base'. It is not yet in the
+# chain to the final stages: in run r13 its incremental route swept the whole block at the pace of a full first
+# routing pass (10% in 8 minutes) and was stopped for time.
+.PHONY: eco
+eco: route
+	@mkdir -p $(KEYS) $(ECO_RESULTS)
+	@key=$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS) $(ROUTE_CORES) $(ECO_VARS)'; \
+	  sha1sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_INPUTS); } | sha1sum | cut -c1-16 ); \
+	if [ -z "$(filter eco,$(FORCE))" ] && [ -f $(ECO_RESULTS)/5_route.odb ] && [ "$$key" = "$$(cat $(KEYS)/eco.key 2>/dev/null)" ]; then \
+	  echo "eco: inputs unchanged, $(ECO_RESULTS)/5_route.odb kept"; \
+	else \
+	  rm -f $(KEYS)/eco.key $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc && \
+	  cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_pre_eco.odb && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_pre_eco.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco run && \
+	  test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc && echo $$key > $(KEYS)/eco.key; \
+	fi
 
 # checks on the placed design
 # The checks read the detailed placement, or with PLACED_STAGE=global the global one (as CI does).

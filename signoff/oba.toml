@@ -6,7 +6,7 @@ patience = 4
 # -D final=... judges another database of the same flow, such as a copy taken before routing
 [vars]
 results = "build/oba/results/asap7/oba/base"
-final = "build/oba/results/asap7/oba/eco/6_final"
+final = "build/oba/results/asap7/oba/base/6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -1,10 +1,14 @@
 # Clock tree completion and timing repair
 
-# clock ports straight to their controllers
+# clock ports straight to their controllers' multiplexers
 # The builder buffers each port's net down to the controller's multiplexer and enable flops, a few cells beside
-# the pin; the two buffers ahead of clk_core's multiplexer took 39 ps (run r08). They are taken out, and each
-# load goes back on the port's net.
+# the pin; the two buffers ahead of clk_core's multiplexer took 39 ps (run r08). The multiplexer's input goes back
+# on the port's net; the controller's own registers stay on the builder's buffers (in run r11, driven straight
+# from the port, they broke the clock slew limit and the built-tree rule). Buffers left with no load go.
+# scan_clk, an input that only shift mode clocks, keeps one buffer of its own at the port, which drives the three
+# multiplexers (in run r11 the port met them with no buffer).
 set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 foreach port {clk_core clk_fe clk_reg scan_clk} {
   set root [[$block findBTerm $port] getNet]
   set buffers {}
@@ -26,20 +30,47 @@ foreach port {clk_core clk_fe clk_reg scan_clk} {
       }
     }
   }
+  set moved 0
   foreach load $sinks {
-    if {[$load getNet] ne $root} {
+    if {[$load getNet] ne $root && [string match *.u_mux.* [[$load getInst] getName]]} {
       $load disconnect
       $load connect $root
+      incr moved
     }
   }
-  foreach buffer $buffers {
+  # deepest first, so that a buffer whose loads have all gone leaves its driver without a load too
+  set removed 0
+  foreach buffer [lreverse $buffers] {
     set output [[$buffer getFirstOutput] getNet]
+    if {$output ne "NULL" && $output ne $root && [$output getITermCount] > 1} {
+      continue
+    }
     odb::dbInst_destroy $buffer
     if {$output ne "NULL" && $output ne $root && [$output getITermCount] == 0} {
       odb::dbNet_destroy $output
     }
+    incr removed
   }
-  puts "clock port $port: [llength $buffers] buffers taken out, [llength $sinks] loads on the port's net"
+  if {$port eq "scan_clk"} {
+    set port_net [odb::dbNet_create $block scan_clk_buffered]
+    $port_net setSigType CLOCK
+    foreach load [$root getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $port_net
+      }
+    }
+    set port_buffer [odb::dbInst_create $block $port_buffer_master scan_clk_receiver]
+    [$port_buffer findITerm A] connect $root
+    [$port_buffer findITerm Y] connect $port_net
+    set port_box [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    $port_buffer setLocation \
+      [expr { min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth]) }] \
+      [expr { min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight]) }]
+    $port_buffer setPlacementStatus PLACED
+  }
+  puts "clock port $port: $moved multiplexer inputs onto the port's net, $removed of [llength $buffers] buffers taken out"
 }
 
 # SRAM clock pins onto the register tree

@@ -241,7 +241,19 @@ foreach chain [lsort -integer -index 0 $chains] port [lsort -integer -index 0 $s
   set index [lindex $port 1]
   puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] $domain [llength $order]"
 
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # scan_in reaches the chain through a buffer beside its port: in run r11, scan_in[24] and scan_in[50], which hold
+  # repair left alone, met their first flop's SI with no port buffer.
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set receiver [odb::dbInst_create $block $buffer_master "scan_in_receiver_$index"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$receiver findITerm A] connect [$port getNet]
+  [$receiver findITerm Y] connect $previous
+  set port_box [$port getBBox]
+  set core [$block getCoreArea]
+  $receiver setLocation \
+    [expr { min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }] \
+    [expr { min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  $receiver setPlacementStatus PLACED
   set from [location [$block findInst [lindex $order 0]]]
   foreach name $order {
     set flop [$block findInst $name]
@@ -277,7 +289,7 @@ foreach chain [lsort -integer -index 0 $chains] port [lsort -integer -index 0 $s
 }
 close $chain_file
 
-# supplies of the scan_out buffers
+# supplies of the scan_in and scan_out buffers
 global_connect
 
 set dbu [$block getDbUnitsPerMicron]
