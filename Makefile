@@ -90,14 +90,14 @@ $(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS
 .PHONY: eco
 eco: route
 	@mkdir -p $(KEYS) $(ECO_RESULTS)
-	@key=$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS) $(ROUTE_CORES) $(ECO_VARS)'; \
+	@key=$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS) $(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS)'; \
 	  sha1sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_INPUTS); } | sha1sum | cut -c1-16 ); \
 	if [ -z "$(filter eco,$(FORCE))" ] && [ -f $(ECO_RESULTS)/5_route.odb ] && [ "$$key" = "$$(cat $(KEYS)/eco.key 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/5_route.odb kept"; \
 	else \
 	  rm -f $(KEYS)/eco.key $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_pre_eco.odb && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_pre_eco.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc && echo $$key > $(KEYS)/eco.key; \
 	fi
