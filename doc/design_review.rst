@@ -77,26 +77,27 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - Tree builder from each controller output with SLVT buffers and M5 wire RC, SLVT controller, clk_core pin in the
        middle of the west edge.
      - Runs r07, r08 and r11 with scripts/clock_report.tcl per domain and corner: clk_core 587 ps at the slow corner
-       in the first flow tree (r07), 489 ps at best from the builder's settings (r08), and 465.5 ps on the routed
-       block with those settings and extracted parasitics (r11), so the limit is missed and the hand-built trunk is
-       still to be tried.
+       in the first flow tree (r07), 489 ps at best from the builder's settings (r08), and 465.5 ps and 459.6 ps on
+       the routed blocks of runs r11 and r13 with those settings and extracted parasitics, so the limit is missed
+       and the hand-built trunk is still to be tried.
    * - 10
      - 1,840 SRAM inputs need thousands of hold buffers, so the cell count lands well above the estimate.
      - serious
      - Macro clocks hung one tree level early; SLICERS chosen from the synthesized count and the growth seen at
        placement.
      - Run r01 (cell count by unit, SLICERS choice), runs r02 and r04 (placed cell counts), run r07 (9,755 hold
-       buffers, +2.1% area), run r10 (chains grouped by clock net: 5,421) and run r11 (4,020 at the tree and 628 at
-       global routing). The SRAMs are hung on the register tree beside their nearest leaf buffer, about as early as
+       buffers, +2.1% area), run r10 (chains grouped by clock net: 5,421), run r11 (4,020 at the tree and 628 at
+       global routing) and run r13 (5,444 at the tree and 465 at global routing, with 15 ps of setup margin). The SRAMs are hung on the register tree beside their nearest leaf buffer, about as early as
        the registers around them (r11: clocked 168 to 353 ps at the fast corner), not yet a level early.
    * - 11
      - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
      - minor
      - Delay cells on the scan legs of the shorter trees, ahead of the switch.
-     - Clock report in shift over all flops: 265 ps at the slow corner in run r07 and 212.1 ps on the routed block
-       in run r11; delay chains on the clk_fe and clk_reg scan legs brought it to clk_core's own skew in run r08,
-       not yet in the flow. Sign-off's shift timing of run r11 (scan paths timed once the constraints stopped
-       holding the clock gates' SE pins) is in the run's record.
+     - Clock report in shift over all flops: 265 ps at the slow corner in run r07 and 212.1 ps and 208.9 ps on the
+       routed blocks of runs r11 and r13; delay chains on the clk_fe and clk_reg scan legs brought it to clk_core's own skew in run r08,
+       not yet in the flow. Sign-off's shift timing of runs r11 and r13 (scan paths timed once the constraints
+       stopped holding the clock gates' SE pins) is in the runs' records; in run r13, at the fast corner, res_tready's
+       paths into D pins miss hold by up to 15.0 ps and three scan links (one from scan_in[46]) by 2.0 to 3.0 ps.
    * - 12
      - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
      - minor
@@ -137,6 +138,7 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Stream flops on an early branch of the clk_core tree (about 290 ps), SLVT flops and buffers there, and the
        insertion included in port timing before the tree.
-     - Runs r07 and r11 built no early branch. Sign-off timed the routed block of run r11 (one routing pass) in
+     - Runs r07, r11 and r13 built no early branch. In run r13 setup passes in every mode and corner (+0.8 ps
+       at the slow corner); the stream outputs' own margin has not been read out port by port. Sign-off timed the routed block of run r11 (one routing pass) in
        func and capture; its setup misses at the slow corner (7 endpoints, worst -10.3 ps) were not read out port
        by port, so the stream outputs' own margin is still to be reported.
