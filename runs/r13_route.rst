@@ -130,6 +130,13 @@ Worst path of each mode, corner and check (sign-off's timing reports, extracted 
    capture FF setup   +220.4 ps  res_tready -> u_result_stream.res_tdata[62]
    capture FF hold      -3.2 ps  u_estimator.addend_i[0] -> u_estimator.save_i[0]
 
+IR drop, read from the check's voltage and current files (build/signoff/oba/ir): the drop is high over the whole
+die, on average 18.0 mV on VDD and 40.9 mV on VSS, with the best cell at 8.5 and 32.5 mV, and 25 um bins between
+37 and 65 mV on VSS everywhere. Each bump's source carries 7 to 13 mA. Of the 159 mA per rail, the SRAMs' M4 supply
+stripes take about 113 mA: the check counts the 18 SRAMs at their Liberty power on the workload (78.9 mW), where
+the specification takes 1.5 mW each. The straps and vias of the two nets are the same in number on every layer;
+why the ground grid sits twice as high was not found.
+
 The clock slew miss comes from the tree builder's clustering, not from the ports: the leaf buffer
 clkbuf_leaf_20_reg_clock_regs at x 113.6 um drives 31 loads, among them u_reset_reg.stage1_q and stage2_q at x 4.5
 um, 110 um away near the west edge.
