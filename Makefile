@@ -86,7 +86,7 @@ $(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS
 # ECO on the routed block (flow/scripts/eco.tcl): repair against extracted parasitics, then incremental routing.
 # Its result is the flow variant 'eco' (5_route.odb there); the stages before stay in 'base'. It is not yet in the
 # chain to the final stages: in run r13 its incremental route swept the whole block at the pace of a full first
-# routing pass (10% in 8 minutes) and was stopped for time.
+# routing pass (10% in 8 minutes) and stopped on DRT-1231 (no access point on flop pins beside the new buffers).
 .PHONY: eco
 eco: route
 	@mkdir -p $(KEYS) $(ECO_RESULTS)

@@ -176,7 +176,13 @@ Three attempts at the incremental route, each stopped before its end:
    nets): DRT-1231 on the same pins. Stopped; that change is not kept.
 3. The ECO's detailed placement keeps the flow's one free site on each side of every cell
    (CELL_PAD_IN_SITES_DETAIL_PLACEMENT, which the first two attempts lacked, so new buffers could abut the flops).
-   Started after the sign-off run, and still running when this record was written.
+   Started after the sign-off run. The padding did not cure it: the router stopped with an error (DRT-1231) about
+   20% into its sweep, 30 minutes after the start, on seven flop pins beside the new buffers
+   (u_window_fifo.stage[391]/D, u_activity.histogram[885]/SI, [757]/D and [1331]/D,
+   u_frame_store.macro_word[0][310]/D, u_decision.u_log2.log[0]/SI, u_mer.u_reader.coefficients[3][27]/D), and
+   ``make eco`` failed, as it must, with no result written. Its peak memory was 42 GB. The first route of this
+   run reported no DRT-1231 on any pin, so the new buffers' places cause it; why the padding does not prevent it
+   is not yet known.
 
 The shift-mode hold misses are not in the ECO's reach: it repairs under the flow constraints, in which res_tready
 has the stream's budget.

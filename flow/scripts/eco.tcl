@@ -69,8 +69,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# The flow keeps one site free on each side of every cell from the tree on (CELL_PAD_IN_SITES_DETAIL_PLACEMENT);
-# placed without it, new buffers abutted flops whose pins then had no access point (DRT-1231, run r13).
+# The flow keeps one site free on each side of every cell from the tree on (CELL_PAD_IN_SITES_DETAIL_PLACEMENT),
+# and so does the ECO. In run r13 the router still found no access point on seven flop pins beside new buffers
+# (DRT-1231), with this padding and without it; the cause is not yet known.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
