@@ -7,7 +7,15 @@ the clk_core trunk's rule is double spacing at each layer's own width, no longer
 nets on M4 and M5. ``make cts`` on 8 threads took 20 minutes, and ``make route-global`` 37 minutes after it; nothing
 later ran. Global routing's log: 484 repair buffers in 147 nets and 1,689 hold buffers (run r15: 495 and 1,654),
 wire 934,906 um, usage M2 38.76%, M3 35.13%, M4 23.81%, M5 8.94%, M6 18.81%, M7 0.19%, no overflow on any layer.
-Its timing was not read out.
+Its repair report (both corners in one session, global-route parasitics) ended at +15.2 ps of setup slack and
++15.0 ps of hold slack, the margins it keeps; no separate timing session was run on the database:
+
+.. code-block:: text
+
+       final |       0 |      52 |       15 |      0 |     1 |    +0.0% |   15.203 |    -2461.7 |        0.0 |      0 | ...real_1[7]/D
+   [INFO RSZ-0046] Found 1730 endpoints with hold violations.
+       final |       0 |    1689 |            0 |    +0.4% |  15.001 |   0.000 | u_frame_store.g_bank[0].g_ram[2].u_ram.u_macro/wd_in[99]
+   [INFO RSZ-0032] Inserted 1689 hold buffers.
 
 Tree step
 ---------
