@@ -5,9 +5,9 @@ One row per run that decided something. Figures are the flow's own reports at th
 clk_core at the slow corner with 5% derate (ps), hold WNS at the fast corner (ps), global-route overflow, DRC count,
 and the standard-cell area (um2, macros excluded). A dash means the stage was not reached. The DRC figures of r09,
 r11, r12, r13 and r15 are the detailed router's violation count after its first iteration, r16's after its
-third and r18's after its fifth; none is a finished route. r11's
+third, r18's after its fifth and r19's after its eleventh; none is a finished route. r11's
 and r13's timing is sign-off's (extracted, slow corner for setup, fast for hold; r13's shift hold is -15.0); r12's is
-the flow's after global-route repair, r15's is an OpenROAD session per corner on the global-route parasitics, r17's is the tree step's repair report and r19's global routing's. Each
+the flow's after global-route repair, r15's is an OpenROAD session per corner on the global-route parasitics, r17's is the tree step's repair report and r19's global routing's repair report. Each
 run has its record beside this file.
 
 ===== =================================== ============ ========== ============ ========= ========== ====== ===========
@@ -31,5 +31,5 @@ r15   Bump mesh, trunk, tree balancing    DRT pass 0   +14.2      0            +
 r16   Full route of r15, stopped          DRT pass 2   -          -            -         0          2,611  17,741
 r17   Trunk at single width, on r15       CTS + GRT    +15.5      0            +8.1      0          -      -
 r18   Full route of r17, cut off          DRT pass 5   -          -            -         0          15     -
-r19   Rebuild of r17 on a new machine     global route +15.2      0            +15.0     0          -      -
+r19   Rebuild of r17, routed, cut off     DRT pass 11  +15.2      0            +15.0     0          7      -
 ===== =================================== ============ ========== ============ ========= ========== ====== ===========
