@@ -127,7 +127,8 @@ proc trunk_buffer {name net x y tap} {
   set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [$trunk_master getWidth]))}]
   set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [$trunk_master getHeight]))}]
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  set output [odb::dbNet_create $block $name]
+  # A net named like its driver makes the written netlist illegal Verilog (run r20).
+  set output [odb::dbNet_create $block [string map {clktrunk_ clktrunk_net_ clktap_ clktap_net_} $name]]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
