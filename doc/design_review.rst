@@ -165,20 +165,22 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        from a late tap against the 464 ps budget.
      - serious
      - Not built. The output ports' slack is read out port by port in each timing model session.
-     - Run r13's routed block: res_tdata +76.6 ps of setup at the slow corner (row 17); run r15's trunk makes
-       clk_core's insertion longer, so its routed figure is still to be read (open).
+     - Run r13's routed block: res_tdata +76.6 ps of setup at the slow corner (row 17). Run r20's routed block with
+       the trunk: res_tdata +70.2 ps in the func model's session at the slow corner, with clk_core's insertion at
+       460.0 ps (open while insertion misses).
    * - 21
      - The first trunk repeater can sit up to 80 um from the controller's gate, which then drives that wire (86 ps from
        the port in the trial, against 55 ps).
      - moderate
      - Not fixed yet.
-     - Clock slew and capacitance at sign-off (open).
+     - Run r20: clock slew (55.7 ps against 60) and capacitance pass at sign-off.
    * - 22
      - Balance between gated branches, tap trees, the trunk and the SRAM clocks rests on the builder's handling of pre-
        built nets.
      - moderate
      - Measured at both corners after the build.
-     - Run r15's clock report: skew 45.4 and 41.7 ps (slow, fast) on estimates.
+     - Run r15's clock report: skew 45.4 and 41.7 ps (slow, fast) on estimates. Run r20's routed block at the slow
+       corner: clk_core 56.9 ps, clk_fe 42.7 ps, clk_reg 82.7 ps (miss).
    * - 23
      - Design clock gates of up to 32 flops marked as the builder's own would drive their flops without buffers, but the
        builder's balance below them is unknown.
@@ -192,13 +194,15 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - serious
      - Delay cells on the clk_fe and clk_reg scan legs, sized from the measured arrivals at both corners
        (flow/scripts/clock_balance.tcl).
-     - Run r15's clock report: shift skew 77.7 ps at the slow corner, 77.6 ps at the fast one.
+     - Run r15's clock report: shift skew 77.7 ps at the slow corner, 77.6 ps at the fast one, on estimates. Run
+       r20's routed block: 156.7 and 119.7 ps (miss), so the legs' sizing does not hold once routed.
    * - 25
      - Cloned gates share one enable net with no buffering, split registers across taps, and add latches that
        equivalence must map.
      - moderate
      - Clones take the original's enable and test-enable nets.
-     - Sign-off's equiv, structure and clock-gating checks and the scan shift simulation on the next routed run (open).
+     - Run r20's trial copy (trunk nets renamed): equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 and SCAN PASS on
+       all 52 chains.
    * - 26
      - A trunk buffer moved off a macro and then clamped to the core can land back on the macro; an empty list of clear
        points stops the script.
