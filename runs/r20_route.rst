@@ -162,6 +162,14 @@ The own clock report (scripts/clock_report.tcl on the final stage's extracted pa
 Shift skew was 77.7 ps at run r15's tree step on placement estimates; the routed wires double it, so the scan
 legs' delay cells, sized on estimates, no longer balance the trees.
 
+Tree step with the new trunk net names
+--------------------------------------
+
+The tree step ran again at the end of the session with commit 9646935 (``make cts``, 8 threads). It repeated every
+figure of this run: 17 trunk buffers and 16 taps, the same two balancing rounds, 2,896 hold buffers, ``worst slack
+max 15.5`` and ``worst slack min 8.1``. No instance of its database shares a name with a net (all instances
+checked, 33 of them trunk buffers). Global routing of it was started after that and is not part of this record.
+
 Not done
 --------
 
