@@ -1,5 +1,5 @@
 Run r20: rebuild, one routing pass and a sign-off run of the current flow
-========================================================================
+=========================================================================
 
 The build folder was lost once more with its machine, so the stages up to global routing ran again from an empty
 folder (flow of commit e51cf5b, unchanged since run r17 up to the route stage). A full route does not fit beside
