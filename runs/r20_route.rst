@@ -168,7 +168,9 @@ Tree step with the new trunk net names
 The tree step ran again at the end of the session with commit 9646935 (``make cts``, 8 threads). It repeated every
 figure of this run: 17 trunk buffers and 16 taps, the same two balancing rounds, 2,896 hold buffers, ``worst slack
 max 15.5`` and ``worst slack min 8.1``. No instance of its database shares a name with a net (all instances
-checked, 33 of them trunk buffers). Global routing of it was started after that and is not part of this record.
+checked, 33 of them trunk buffers). Global routing of it (``make route-global``, 33 min 11 s) then repeated run r20's figures too: 484 repair buffers
+in 147 nets, 1,689 hold buffers, 934,906 um of wire, no overflow, setup +15.203 ps and hold +15.001 ps in its
+repair report. This global route, of the flow at commit fd25b5a, is the starting point of the next route.
 
 Not done
 --------
