@@ -1,10 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Runs repeat exactly only at a fixed thread count: the stages up to placement
-# run on 4 threads, the clock tree, global routing and final stages on 8, and
-# detailed routing, which is most of the run, on 14.
+# run on 4 threads, the final stages on 8, and the clock tree, global routing
+# and detailed routing, which run alone and are most of the run, on 14.
 NUM_CORES ?= 4
-LATE_CORES ?= 8
+LATE_CORES ?= 14
 ROUTE_CORES ?= 14
+FINAL_CORES ?= 8
 # From the clock tree on, detailed placement keeps one site free on each side
 # of every cell for M1 pin access (run r09's detailed routing left most of its
 # violations at pin access on M2). Placement itself keeps no padding; the
@@ -94,11 +95,11 @@ $(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_IN
 $(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS)))
 $(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS) flow/scripts/grt_pre.tcl,$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS) $(GRT_REPAIR_VARS)))
-$(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(ROUTE_VARS)))
+$(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS) flow/scripts/drt_pre.tcl,$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(ROUTE_VARS)))
 ifeq ($(CLOSING_VARIANT),eco)
-$(eval $(call stage,final,eco,$(ECO_RESULTS)/5_route.odb,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(LATE_CORES),FLOW_VARIANT=eco))
+$(eval $(call stage,final,eco,$(ECO_RESULTS)/5_route.odb,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FINAL_CORES),FLOW_VARIANT=eco))
 else ifeq ($(CLOSING_VARIANT),base)
-$(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(LATE_CORES)))
+$(eval $(call stage,final,route,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FINAL_CORES)))
 else
 $(error CLOSING_VARIANT is base or eco, not '$(CLOSING_VARIANT)')
 endif

@@ -26,6 +26,13 @@ export OBA_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export OBA_TRUNK_LEVELS = 4
 export OBA_TRUNK_SPACING = 80
 export OBA_GATE_CLONE_FLOPS = 30
+# Small design clock gates drive their flops themselves (flow/scripts/cts_pre.tcl): a gate of at most 16 flops, all
+# within 20 um of it, gets no root and leaf buffers of its own. Run r21's trial of this setting on run r20's placed
+# block skipped 474 gates (4,362 flops): 10 um bins over a density of 0.80 at global routing fell from 14 to 1, the
+# router's first pass from 1 h 18 min to 1 h 0 min, and clk_core's skew on the tree step's estimates rose from 44.3
+# to 66.7 ps (the ECO's clock tuning answers skew on extracted parasitics).
+export OBA_SKIP_GATE_FLOPS = 16
+export OBA_SKIP_GATE_SPAN = 20
 # Port budgets follow the built tree, so repair waits for the post hook, which
 # reads the constraints again with clock_tree_built set.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -38,6 +45,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_pre.tcl
 # repair buffers added at global routing join the supplies too (1,238 supply pins were left off in run r09)
 export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 export POST_FILLCELL_TCL = $(OBA_FLOW)/scripts/supplies.tcl
+# The detailed router writes its database after each pass (flow/scripts/drt_pre.tcl), since its whole run on this
+# block is longer than a working session on the machine (runs r18, r19 and r21).
+export PRE_DETAIL_ROUTE_TCL = $(OBA_FLOW)/scripts/drt_pre.tcl
+export OBA_DRT_SNAPSHOT_DIR = $(RESULTS_DIR)/drt_snapshots
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
