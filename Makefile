@@ -30,10 +30,12 @@ ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=4
 # The ECO on the routed block first tunes the clock arrivals against extracted parasitics to a skew of
 # OBA_ECO_SKEW_TARGET ps per domain and in shift (flow/scripts/eco_clock.tcl: flavour swaps on early leaf buffers and
 # edits of the scan legs' delay cells), then repairs against them with small margins of its own (ps, and percent
-# of the slew and capacitance limits), and routes again, to the router's usual end, the nets that it touched and
-# those of every cell within OBA_ECO_CLEAR_RADIUS um of an edited cell, retrying at most OBA_ECO_ROUTE_TRIES times
-# with the nets around a pin that the router finds no access point for (DRT-1231).
-ECO_VARS = OBA_ECO_SKEW_TARGET=70 OBA_ECO_SLEW_MARGIN=10 OBA_ECO_HOLD_MARGIN=5 OBA_ECO_SETUP_MARGIN=5 OBA_ECO_ROUTE_END_ITERATION=64 \
+# of the slew and capacitance limits), and routes again the nets that it touched, those that the route stage's
+# markers name and those of every cell within OBA_ECO_CLEAR_RADIUS um of an edited cell, retrying at most
+# OBA_ECO_ROUTE_TRIES times with the nets around a pin that the router finds no access point for (DRT-1231). The
+# router stops after its eleventh pass (iteration 10) rather than at its default of 64: in run r19 its passes 6 to 12
+# took an hour on the whole block and left the same 7 markers.
+ECO_VARS = OBA_ECO_SKEW_TARGET=70 OBA_ECO_SLEW_MARGIN=10 OBA_ECO_HOLD_MARGIN=5 OBA_ECO_SETUP_MARGIN=5 OBA_ECO_ROUTE_END_ITERATION=10 \
 	OBA_ECO_CLEAR_RADIUS=1 OBA_ECO_ROUTE_TRIES=4
 RTL_DIR ?= rtl
 BUILD ?= build/oba
@@ -69,7 +71,8 @@ LATE_INPUTS = flow/config.mk flow/late.mk flow/orfs.mk flow/sdc/oba_flow.sdc flo
 CTS_INPUTS = $(LATE_INPUTS) flow/scripts/cts_pre.tcl flow/scripts/scan_chains.tcl flow/scripts/clock_trunk.tcl \
 	flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl
 FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
-ECO_INPUTS = $(LATE_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl
+ECO_INPUTS = $(LATE_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_lib.tcl \
+	flow/scripts/eco_route.tcl
 
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
@@ -104,10 +107,12 @@ else
 $(error CLOSING_VARIANT is base or eco, not '$(CLOSING_VARIANT)')
 endif
 
-# ECO on the routed block (flow/scripts/eco.tcl): repair against extracted parasitics, then incremental routing.
-# Its result is the flow variant 'eco' (5_route.odb there); the stages before stay in 'base'. It is not yet in the
-# chain to the final stages: in run r13 its incremental route swept the whole block at the pace of a full first
-# routing pass (10% in 8 minutes) and stopped on DRT-1231 (no access point on flop pins beside the new buffers).
+# ECO on the routed block, in two sessions: flow/scripts/eco.tcl tunes the clocks and repairs against extracted
+# parasitics and takes the wires off the nets it touched, and flow/scripts/eco_route.tcl routes them again. Its result
+# is the flow variant 'eco' (5_route.odb there), from which the final stages run with CLOSING_VARIANT=eco; the stages
+# before stay in 'base'. In run r13 its incremental route, then in one session with the edits, swept the whole block
+# at the pace of a full first routing pass (10% in 8 minutes) and stopped on DRT-1231 (no access point on flop pins
+# beside the new buffers).
 .PHONY: eco
 eco: route
 	@mkdir -p $(KEYS) $(ECO_RESULTS)
@@ -116,12 +121,16 @@ eco: route
 	if [ -z "$(filter eco,$(FORCE))" ] && [ -f $(ECO_RESULTS)/5_route.odb ] && [ "$$key" = "$$(cat $(KEYS)/eco.key 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/5_route.odb kept"; \
 	else \
-	  rm -f $(KEYS)/eco.key $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc && \
+	  rm -f $(KEYS)/eco.key $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_eco.odb \
+	    $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_4_eco_nets.txt && \
 	  cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_pre_eco.odb && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_pre_eco.sdc && \
 	  cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt && \
 	  cp $(BUILD)/reports/asap7/oba/base/5_route_drc.rpt $(ECO_RESULTS)/5_3_pre_eco_drc.rpt && \
 	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco run && \
+	  test -f $(ECO_RESULTS)/5_4_eco.odb -a -f $(ECO_RESULTS)/5_4_eco.sdc -a -f $(ECO_RESULTS)/5_4_eco_nets.txt && \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
 	  test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc && echo $$key > $(KEYS)/eco.key; \
 	fi
 

@@ -3,32 +3,11 @@
 # clock arrivals (flow/scripts/eco_clock.tcl), and repairs slew, capacitance, hold and setup against them:
 # repair_design, then repair_timing with small margins.
 # Cells that the repair leaves alone stay where they are (LOCKED through detailed placement); only nets whose pins
-# changed or moved lose their wires, and global and detailed routing then run incrementally on them. Writes
-# 5_route.odb and 5_route.sdc of this flow variant, from which the final stages run as usual.
+# changed or moved lose their wires, and global routing then runs incrementally on them. Writes 5_4_eco.odb and
+# 5_4_eco.sdc, from which flow/scripts/eco_route.tcl routes in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_pre_eco.odb 5_3_pre_eco.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# parasitics from the layout, read into each corner on its own
-define_process_corner -ext_model_index 0 X
-proc eco_extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc eco_report { title } {
-  puts "eco: $title"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
+source $::env(OBA_FLOW)/scripts/eco_lib.tcl
 eco_extract eco_before
 eco_report "before repair"
 
@@ -194,53 +173,7 @@ foreach inst [$block getInsts] {
 # The router loses the access points of pins beside the edited cells when their neighbours keep their wires
 # (DRT-1231 in run r13's ECO, on flop pins beside new buffers, and in run r14 on unfinished wiring with no edit).
 # The nets of every cell within OBA_ECO_CLEAR_RADIUS of a new, resized or moved cell lose their wires too.
-set dbu [$block getDbUnitsPerMicron]
-set ::eco_radius [expr {round($::env(OBA_ECO_CLEAR_RADIUS) * $dbu)}]
-set ::eco_bucket_size [expr {5 * $dbu}]
-set ::eco_buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $::eco_bucket_size}]} {$bx <= [$box xMax] / $::eco_bucket_size} {incr bx} {
-    for {set by [expr {[$box yMin] / $::eco_bucket_size}]} {$by <= [$box yMax] / $::eco_bucket_size} {incr by} {
-      dict lappend ::eco_buckets $bx,$by $inst
-    }
-  }
-}
-proc eco_neighbours {inst} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $::eco_radius}]
-  set y0 [expr {[$box yMin] - $::eco_radius}]
-  set x1 [expr {[$box xMax] + $::eco_radius}]
-  set y1 [expr {[$box yMax] + $::eco_radius}]
-  set found [dict create]
-  for {set bx [expr {$x0 / $::eco_bucket_size}]} {$bx <= $x1 / $::eco_bucket_size} {incr bx} {
-    for {set by [expr {$y0 / $::eco_bucket_size}]} {$by <= $y1 / $::eco_bucket_size} {incr by} {
-      if {![dict exists $::eco_buckets $bx,$by]} {
-        continue
-      }
-      foreach other [dict get $::eco_buckets $bx,$by] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          dict set found [$other getName] $other
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-# the signal nets of the cells around one cell, as a dict of name and net
-proc eco_nets_around {inst} {
-  set nets [dict create]
-  foreach other [eco_neighbours $inst] {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
+eco_index_cells $block
 set edited 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -270,78 +203,17 @@ foreach source [lsort -unique $marker_sources] {
 puts "eco: [llength $markers] markers left by the route stage; [dict size $marker_nets] nets named by them or around\
   their cells lose their wires too"
 set dirty [dict merge $dirty $marker_nets]
-proc eco_destroy_wires {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 eco_destroy_wires $dirty
 global_route -end_incremental
 
-# Should the router still stop on pins without access point, the nets around those pins' cells lose their wires as
-# well and the route runs again, at most OBA_ECO_ROUTE_TRIES times in all. The router reports such pins from its
-# workers and stops only when their batch ends, so one try can name several; they are read from this stage's log,
-# since the error carries only its number. The database keeps the escapes that the log shows.
-proc eco_pins_without_access {} {
-  set log [file join $::env(LOG_DIR) 5_4_eco.log]
-  if {![file exists $log]} {
-    error "eco: no log at $log to read the pins without access point from"
-  }
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    if {$pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  return $pins
+# The detailed route runs in a session of its own (flow/scripts/eco_route.tcl), without this session's timing data
+# and parasitics: run r13's ECO, with both in one session, peaked at 42 GB, and the route stage's router alone takes
+# 42 to 46 GB, on a 47 GB machine. Global routing's guides are kept in the database, and the nets that lost their
+# wires are listed for the route session.
+set stream [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
+foreach name [lsort [dict keys $dirty]] {
+  puts $stream $name
 }
-if {[dict size $dirty] > 0} {
-  set route_args [list -droute_end_iter $::env(OBA_ECO_ROUTE_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  set seen {}
-  for {set try 1} {1} {incr try} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      break
-    }
-    set pins {}
-    foreach pin [eco_pins_without_access] {
-      if {$pin ni $seen} {
-        lappend pins $pin
-      }
-    }
-    if {![llength $pins] || $try >= $::env(OBA_ECO_ROUTE_TRIES)} {
-      error "eco: detailed routing stopped ($message) after $try tries; pins without access point: $seen $pins"
-    }
-    set dirty [dict create]
-    foreach pin $pins {
-      lappend seen $pin
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for the pin $pin"
-      }
-      set dirty [dict merge $dirty [eco_nets_around $inst]]
-    }
-    puts "eco: try $try stopped on [llength $pins] pins without access point ($pins);\
-      [dict size $dirty] nets around them lose their wires"
-    global_route -start_incremental
-    eco_destroy_wires $dirty
-    global_route -end_incremental
-  }
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-}
-filler_placement $::env(FILL_CELLS)
-source $::env(OBA_FLOW)/scripts/supplies.tcl
-check_placement
-
-eco_extract eco_after
-eco_report "after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
