@@ -3,10 +3,12 @@
 # on run r20's routed block one clk_reg branch came 45 ps after the rest (82.7 ps of skew at the slow corner), and
 # the scan legs' delay cells left scan_clk's windows 89.0 ps apart in shift. This step moves arrivals by
 # threshold-voltage swaps and by taking delay cells out of the scan legs:
-#  1. In each functional domain, the leaf buffers whose registers come more than OBA_ECO_SKEW_TARGET before the
+#  1. In each functional domain, the leaf drivers whose registers come more than OBA_ECO_SKEW_TARGET before the
 #     domain's latest register get a slower threshold voltage (SLVT to LVT to RVT), a step a round, as long as none
-#     of their registers becomes the domain's latest. The kit draws the three flavours of a cell alike but for the
-#     implant layers, so a swap changes no pin, wire or placement.
+#     of their registers becomes the domain's latest. A leaf driver is a buffer, or a design clock gate that drives
+#     its flops itself (the tree step leaves gates of up to OBA_SKIP_GATE_FLOPS flops without buffers). The kit
+#     draws the three flavours of a cell alike but for the implant layers, so a swap changes no pin, wire or
+#     placement.
 #  2. In shift, each scan leg's chain of delay cells moves its domain's window: a cell's flavour is changed, or an
 #     SLVT cell taken out, one edit at a time, the edit that most narrows the spread of scan_clk's arrivals over all
 #     scan flops at the worst corner, while any edit narrows it by more than half a picosecond.
@@ -245,7 +247,7 @@ proc eco_clock_tune {} {
       set inst [$block findInst $leaf]
       set old [[$inst getMaster] getName]
       set new [eco_clock_flavour $old slower]
-      if {$new eq "" || ![string match BUF* $old]} {
+      if {$new eq "" || ![regexp {^(BUF|ICG)} $old]} {
         puts "eco clock: leaf $leaf ($clock, $old) is early but has no slower flavour"
         continue
       }
