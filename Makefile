@@ -21,12 +21,11 @@ LATE_REPAIR_VARS = SLEW_MARGIN=20 SETUP_SLACK_MARGIN=15
 # missed hold by 3.2 ps at the fast corner in func and capture, and by 2 to 3 ps on scan links in shift. With 20,
 # run r15's repair found 4,492 endpoints short and had added 1,300 buffers in 20 minutes when it was stopped.
 GRT_REPAIR_VARS = HOLD_SLACK_MARGIN=15
-# Detailed routing stops by itself after its fifth iteration (the router counts from 0, and the limit names the
-# last one it runs); the ECO on the routed database mends what is left. Runs r18 and r19, routed to the router's
-# default of 64 on 14 threads, left 15 violations after iteration 4 (4 h 25 min in run r19, 5 h 5 min in run r18);
-# run r19's next seven iterations took another hour and left 7 metal-spacing markers on M4, unchanged from
-# iteration 6 to 11. Runs r09 to r15 ran the first pass only (about 80 minutes on 14 threads at this size).
-ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=4
+# Detailed routing stops by itself after iteration 12 at the latest (the router counts from 0, and the limit names
+# the last one it runs). Runs r18 and r19, routed to the router's default of 64 on 14 threads, left 15 violations
+# after iteration 4 (4 h 25 min in run r19) and then 7 metal-spacing markers on M4 at abutted macros, unchanged from
+# iteration 6 to 11, which the floorplan's stack gap now removes; run r19's iterations 5 to 11 took an hour.
+ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=12
 # The ECO on the routed block first tunes the clock arrivals against extracted parasitics to a skew of
 # OBA_ECO_SKEW_TARGET ps per domain and in shift (flow/scripts/eco_clock.tcl: flavour swaps on early leaf buffers and
 # edits of the scan legs' delay cells), then repairs against them with small margins of its own (ps, and percent

@@ -497,6 +497,11 @@ With 16,894 um2 of macros and 14,261 um2 of synthesized cells (run r02) the core
 of 347.274 x 173.610 um. The floorplan check (scripts/check_floorplan.py) holds every placed database to the rules
 below.
 
+Stacked macros stand six M4 tracks (0.288 um) apart rather than abutted. Each macro's read-data pin 0 lies 0.048 um
+above its bottom edge, and the macro below carries an M4 obstruction over its whole outline, which counts as wide metal
+and needs 0.072 um of spacing. Abutted, these pins gave the router seven spacing markers that no routing could mend
+(run r22). The rows' 2 um halo keeps cells out of the gaps.
+
 ================================== ===================================================================================
 Region                             Content
 ================================== ===================================================================================
@@ -504,10 +509,10 @@ North edge                         The frame store, eight 256 x 128 macros in fo
                                    pins facing a 20 um channel that holds their buffers; bank 0 west, bank 1 east.
                                    Macros are placed R0 and MY so that the read-data pins sit at the channels' south
                                    ends, next to the bank mux below the row.
-East edge                          Modem table, coefficient memory and the two error-sum memories, abutted from the
-                                   north-east corner, pins facing west.
-South-west                         The six clk_fe-side macros (four energy, two FIFO) in two columns of three, pins
-                                   facing a shared 20 um channel.
+East edge                          Modem table, coefficient memory and the two error-sum memories, stacked from the
+                                   north-east corner 0.288 um apart, pins facing west.
+South-west                         The six clk_fe-side macros (four energy, two FIFO) in two columns of three, stacked
+                                   0.288 um apart, pins facing a shared 20 um channel.
 West strip                         Clock controllers and reset synchronizers at their pins.
 Below the frame store              Ingest beside the clk_fe macros, the FIFO read stages and detector towards the
                                    frame store, estimator and analysis in the centre and south-east, and the stream's

@@ -49,6 +49,9 @@ export MACRO_PLACEMENT_TCL = $(OBA_FLOW)/scripts/macros.tcl
 export OBA_MACRO_CHANNEL = 20
 export OBA_MACRO_KEEPOUT = 14
 export OBA_CHANNEL_MOUTH = 10
+# Stacked macros stand six M4 tracks apart: each read-data pin 0 lies 0.048 um above its macro's bottom edge, and the
+# macro below's M4 obstruction needs 0.072 um to that pin as wide metal (run r22's seven M4 spacing markers).
+export OBA_MACRO_STACK_GAP = 0.288
 export POST_MACRO_PLACE_TCL = $(OBA_FLOW)/scripts/pins.tcl
 export OBA_PIN_PITCH_SOUTH = 1.0
 export OBA_PIN_PITCH_WEST = 0.5

@@ -175,5 +175,6 @@ ran the final stages, the hand-off views and ``signoff run signoff/oba.toml --re
   gatesim, crossings, parasitics, corners, ir, mutants, rtl, exceptions, clocks and sdc.
 
 runs/signoff.csv holds this run's figures: cell area 17,193.3 um2, wire 726,324 um, power 116.5 mW, setup
-+18.8 ps, hold -1.1 ps. The project's own checks were still running when this record was written. Of them,
-reset_unknowns and its fault and scan_shift had passed.
++18.8 ps, hold -1.1 ps. The project's own checks were cut off by the end of the working session: reset_unknowns,
+its planted fault and scan_shift had passed, and scan_shift's planted fault, slvt_share, floorplan, clock_tree and
+controller_pulses never ran on this database.

@@ -13,6 +13,7 @@ ASPECT = 2.0
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 FLUSH_UM = 0.1
+GRID_UM = 0.005
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 STRAP_UM = 5.0
@@ -88,6 +89,7 @@ def macros(block, core, settings, shift):
     dbu = block.getDbUnitsPerMicron()
     channel = float(settings["OBA_MACRO_CHANNEL"])
     keepout = float(settings["OBA_MACRO_KEEPOUT"])
+    stack_gap = float(settings["OBA_MACRO_STACK_GAP"])
     # Macros are matched on part of their flattened names, so that units may nest.
     design = {name_of(inst): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
     placed = {}
@@ -117,7 +119,7 @@ def macros(block, core, settings, shift):
         good = all(gap >= -FLUSH_UM and (gap <= FLUSH_UM or gap >= keepout) for gap in gaps)
         check(good, f"macros:core_edges/{name}", "gaps W S E N " + " ".join(f"{gap:.2f}" for gap in gaps))
 
-    # between macros: abutted, or clear by the keep-out where they face each other
+    # between macros: abutted, stacked at the pin gap, or clear by the keep-out where they face each other
     names = sorted(boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
@@ -128,8 +130,8 @@ def macros(block, core, settings, shift):
                 check(False, f"macros:overlap/{first}", f"overlaps {second}")
             elif gap_y < -FLUSH_UM and FLUSH_UM < gap_x < keepout:
                 check(False, f"macros:keepout/{first}", f"{gap_x:.2f} um from {second}")
-            elif gap_x < -FLUSH_UM and FLUSH_UM < gap_y < keepout:
-                check(False, f"macros:keepout/{first}", f"{gap_y:.2f} um from {second}")
+            elif gap_x < -FLUSH_UM and FLUSH_UM < gap_y < keepout and abs(gap_y - stack_gap) > GRID_UM:
+                check(False, f"macros:keepout/{first}", f"{gap_y:.3f} um from {second}")
 
     # frame store: north row, pairs facing a channel, backs abutted, bank 0 west
     row = sorted(FRAME_STORE, key=lambda name: boxes[name][0])
@@ -150,13 +152,13 @@ def macros(block, core, settings, shift):
             back = boxes[row[2 * pair + 2]][0] - boxes[west_facing][2]
             check(abs(back) <= FLUSH_UM, f"macros:frame_store_backs/{pair}", f"{back:.2f} um apart")
 
-    # east column: abutted down from the north-east corner, pins west
+    # east column: stacked down from the north-east corner, pins west
     top = core[3]
     for name in EAST_COLUMN:
         x0, y0, x1, y1 = boxes[name]
         check(abs(x1 - core[2]) <= FLUSH_UM and abs(y1 - top) <= FLUSH_UM and orient[name] == "R0",
-              f"macros:east_column/{name}", f"top {y1:.2f} um, east gap {core[2] - x1:.2f} um, {orient[name]}")
-        top = y0
+              f"macros:east_column/{name}", f"top {y1:.3f} um, east gap {core[2] - x1:.2f} um, {orient[name]}")
+        top = y0 - stack_gap
 
     # clk_fe side: two columns of three on the south edge facing a shared channel
     for column, facing in ((WEST_STACK, "MY"), (EAST_STACK, "R0")):
@@ -164,8 +166,8 @@ def macros(block, core, settings, shift):
         for name in column:
             x0, y0, x1, y1 = boxes[name]
             check(abs(y0 - bottom) <= FLUSH_UM and orient[name] == facing, f"macros:clk_fe_side/{name}",
-                  f"bottom {y0:.2f} um, {orient[name]}")
-            bottom = y1
+                  f"bottom {y0:.3f} um, {orient[name]}")
+            bottom = y1 + stack_gap
     shared = boxes[EAST_STACK[0]][0] - boxes[WEST_STACK[0]][2]
     check(shared >= keepout - 0.01, "macros:clk_fe_side_channel", f"{shared:.2f} um")
 

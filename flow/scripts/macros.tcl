@@ -1,7 +1,8 @@
 # Macro placement
 # Every fakeram has its pins on its west edge (M4), read data at the south
 # end. R0 faces them west and MY east; the north edge of each macro holds
-# address, control and clock pins.
+# address, control and clock pins. Stacked macros keep OBA_MACRO_STACK_GAP
+# between them, which the rows' halo leaves empty.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -70,6 +71,8 @@ set stack_height 0.0
 foreach inst $west_stack {
   set stack_height [expr { $stack_height + [lindex [macro_size $inst] 1] }]
 }
+set stack_gap $::env(OBA_MACRO_STACK_GAP)
+set stack_height [expr { $stack_height + ([llength $west_stack] - 1) * $stack_gap }]
 set channel $::env(OBA_MACRO_CHANNEL)
 set keepout $::env(OBA_MACRO_KEEPOUT)
 set frame_bottom [expr { $core_y1 - $frame_height }]
@@ -104,11 +107,11 @@ if { $beside && $gap > 0 && $gap < $keepout } {
   set west_strip [expr { $west_strip + $gap }]
 }
 
-# east column, abutted down from the north-east corner, pins west
+# east column, stacked down from the north-east corner, pins west
 set x [expr { $core_x1 - $column_width }]
-set y $core_y1
+set y [expr { $core_y1 + $stack_gap }]
 foreach inst $east_column {
-  set y [expr { $y - [lindex [macro_size $inst] 1] }]
+  set y [expr { $y - $stack_gap - [lindex [macro_size $inst] 1] }]
   place_at $inst $x $y R0
 }
 set column_west $x
@@ -131,9 +134,9 @@ set y $core_y0
 foreach west $west_stack east $east_stack {
   place_at $west $stack_west $y MY
   place_at $east [expr { $stack_west + $stack_width + $stack_channel }] $y R0
-  set y [expr { $y + [lindex [macro_size $west] 1] }]
+  set y [expr { $y + [lindex [macro_size $west] 1] + $stack_gap }]
 }
-set stack_top $y
+set stack_top [expr { $y - $stack_gap }]
 
 foreach inst [concat $frame_store $east_column $west_stack $east_stack] {
   $inst setPlacementStatus FIRM

@@ -31,24 +31,33 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Repair splits nets of more than 64 loads. Placement's repair buffers with about 90 loads met the slew limit on
+# estimated wires and missed it by up to 10.6 ps once routed (runs r11, r20 and r22), despite the 20% slew margin.
+set_max_fanout 64 [current_design]
+
 source /opt/signoff/sdc.tcl
+
+# Functional inputs are repaired for hold against a minimum delay 15 ps below sign-off's. Their hold reads against
+# the clock's mean arrival, which moves once the tree's wires are extracted: fe_valid lost 16 to 18 ps between the
+# global route's estimate and the routed block in runs r20 and r22 and missed hold there.
+set input_hold_margin 15
 
 # front end
 set outside [at_mean_arrival clk_fe]
 set_input_delay {*}$outside -max 490 [get_ports {fe_valid fe_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fe_valid fe_data[*]}]
+set_input_delay {*}$outside -min -$input_hold_margin [get_ports {fe_valid fe_data[*]}]
 
 # result stream
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 400 [get_ports res_tready]
-set_input_delay {*}$outside -min 0 [get_ports res_tready]
+set_input_delay {*}$outside -min -$input_hold_margin [get_ports res_tready]
 set_output_delay {*}$outside -max 400 [get_ports {res_tdata[*] res_tvalid res_tlast}]
 set_output_delay {*}$outside -min 0 [get_ports {res_tdata[*] res_tvalid res_tlast}]
 
 # register port
 set outside [at_mean_arrival clk_reg]
 set_input_delay {*}$outside -max 2250 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min -$input_hold_margin [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
