@@ -42,9 +42,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # its 35,856 violations after the first iteration (pin access and end-of-line rules), while global routing left M4
 # to M7 at 17% use and less. Only this stage reads them; placement keeps the floorplan's 0.25 on every layer.
 export PRE_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_pre.tcl
-# The tree's upper levels route on M6 and M7, whose resistance is lower than M4's and M5's, and which run r22's
-# global route left nearly idle (M7 at 0.2%); the leaf nets stay on the signal layers.
-export MIN_CLK_ROUTING_LAYER = M6
 # repair buffers added at global routing join the supplies too (1,238 supply pins were left off in run r09)
 export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 export POST_FILLCELL_TCL = $(OBA_FLOW)/scripts/supplies.tcl
