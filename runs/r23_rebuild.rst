@@ -1,5 +1,5 @@
 Run r23: stacked macros apart, fanout limit and port hold margin, rebuilt to global routing
-========================================================================================
+===========================================================================================
 
 Run r22's route left seven M4 spacing markers at SRAM pins that no routing could mend, and its sign-off failed on
 one input port's hold (-1.1 ps) and on the slew of one repair net's loads. This run rebuilds from synthesis with
@@ -66,6 +66,30 @@ took setup to +15.1 ps (157 endpoints under the 15 ps margin before) and inserte
 1,595), ending at +15.0 ps of hold on estimated wires with the 15 ps port margin on top for the functional inputs.
 No antenna violation was found.
 
+First pass of the detailed router
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session ran the router's first pass alone on the global route (``detailed_route -droute_end_iter 0`` on
+14 threads, no other setting, 16:12 to 16:40), to judge the rebuild before the full route:
+
+=================== ============== ============== ====================================
+Figure              Run r23        Run r22        Note
+=================== ============== ============== ====================================
+Violations          29,640         31,317
+Elapsed             26 min 16 s    58 min 00 s    r22 in the route stage
+Peak memory         39.4 GB        41.4 GB
+M4 metal spacing    81             442
+M4 shorts           103            353
+M2 EOL keep-out     8,037          7,974
+M2 recheck          7,959          8,038
+M2 shorts           2,183          2,169
+Wire                737,069 um     729,665 um
+=================== ============== ============== ====================================
+
+None of the first pass's markers lies at a macro's bottom edge; the seven macro markers left are at the west or
+east edges of two macros, where wires pass along them, as in any first pass. M2 is where it was, so the pin access
+on M2 still sets the length of the route.
+
 ECO route on run r22's database
 -------------------------------
 
@@ -82,8 +106,8 @@ stage's (CLOSING_VARIANT = base) and needs no ECO route.
 Not done
 --------
 
-The route, the final stages and sign-off of this rebuild did not run in this session: the route needs about four
-hours with nothing heavy beside it, and the global route was ready at 16:12.
+The route stage (``make route``, to iteration 12) started at 16:48, after the first-pass trial. The final stages
+and sign-off of this rebuild did not run in this session.
 
 The capture crossings tool row was tried again with an early run on this run's placed block (signoff 1.6d): it still
 fails there, as before.
