@@ -1,5 +1,5 @@
-Run r23: stacked macros apart, fanout limit and port hold margin, rebuilt to global routing
-===========================================================================================
+Run r23: stacked macros apart, fanout limit and port hold margin, rebuilt and routed clean
+==========================================================================================
 
 Run r22's route left seven M4 spacing markers at SRAM pins that no routing could mend, and its sign-off failed on
 one input port's hold (-1.1 ps) and on the slew of one repair net's loads. This run rebuilds from synthesis with
@@ -90,6 +90,31 @@ None of the first pass's markers lies at a macro's bottom edge; the seven macro 
 east edges of two macros, where wires pass along them, as in any first pass. M2 is where it was, so the pin access
 on M2 still sets the length of the route.
 
+Route
+~~~~~
+
+``make route`` (14 threads, DETAILED_ROUTE_END_ITERATION = 12) ran from 16:48 to 18:04 with nothing heavy beside it.
+Its first pass repeated the scratch session's exactly. The router reached **no violation** after its seventh pass
+and stopped there, so this is the project's first clean detailed route:
+
+========= ============ ============== =================================
+Iteration Violations   Elapsed        Run r22
+========= ============ ============== =================================
+0         29,640       28 min 51 s    31,317 in 58 min 00 s
+1         3,134        27 min 05 s    3,233 in 1 h 16 min 58 s
+2         1,888        11 min 33 s    2,209 in 38 min 45 s
+3         72           5 min 32 s     93 in 18 min 05 s
+4         3            43 s           12 in 6 min 22 s (its last pass)
+5         3            8 s
+6         0            1 min 01 s
+========= ============ ============== =================================
+
+The router took 1 h 15 min 28 s and the stage 1 h 18 min 23 s (run r22: 3 h 18 min 40 s for five passes), with a
+peak of 44.5 GB. Wire length is 733,301 um. The antenna check found no net and no pin in violation, and the marker
+report (reports/.../5_route_drc.rpt) is empty. Why the passes took less than half of run r22's time was not
+measured; the fewer M4 markers and the root nets without the double-spacing rule are the changes that touch the
+router's work.
+
 ECO route on run r22's database
 -------------------------------
 
@@ -106,8 +131,8 @@ stage's (CLOSING_VARIANT = base) and needs no ECO route.
 Not done
 --------
 
-The route stage (``make route``, to iteration 12) started at 16:48, after the first-pass trial. The final stages
-and sign-off of this rebuild did not run in this session.
+The final stage was started at 18:05 and sign-off of this rebuild did not run in this session; timing, DRC, LVS and
+the own checks of the routed block are therefore not known yet.
 
 The capture crossings tool row was tried again with an early run on this run's placed block (signoff 1.6d): it still
 fails there, as before.
