@@ -131,7 +131,7 @@ stage's (CLOSING_VARIANT = base) and needs no ECO route.
 Not done
 --------
 
-The final stage was started at 18:05 and sign-off of this rebuild did not run in this session; timing, DRC, LVS and
+The final stage (``make final``) ran from 18:05 to 18:21 and wrote 6_final.odb and the GDS. Sign-off of this rebuild did not run in this session; timing, DRC, LVS and
 the own checks of the routed block are therefore not known yet.
 
 The capture crossings tool row was tried again with an early run on this run's placed block (signoff 1.6d): it still
