@@ -26,16 +26,17 @@ GRT_REPAIR_VARS = HOLD_SLACK_MARGIN=15
 # after iteration 4 (4 h 25 min in run r19) and then 7 metal-spacing markers on M4 at abutted macros, unchanged from
 # iteration 6 to 11, which the floorplan's stack gap now removes; run r19's iterations 5 to 11 took an hour.
 ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=12
-# The ECO on the routed block first tunes the clock arrivals against extracted parasitics to a skew of
+# The route kind of the ECO (ECO_KIND below) first tunes the clock arrivals against extracted parasitics to a skew of
 # OBA_ECO_SKEW_TARGET ps per domain and in shift (flow/scripts/eco_clock.tcl: flavour swaps on early leaf buffers and
 # edits of the scan legs' delay cells), then repairs against them with small margins of its own (ps, and percent
 # of the slew and capacitance limits), and routes again the nets that it touched, those that the route stage's
 # markers name and those of every cell within OBA_ECO_CLEAR_RADIUS um of an edited cell, retrying at most
 # OBA_ECO_ROUTE_TRIES times with the nets around a pin that the router finds no access point for (DRT-1231). The
 # router stops after its eleventh pass (iteration 10) rather than at its default of 64: in run r19 its passes 6 to 12
-# took an hour on the whole block and left the same 7 markers.
+# took an hour on the whole block and left the same 7 markers. The flavour kind tunes the clocks first only with
+# OBA_ECO_FLAVOUR_TUNE=1.
 ECO_VARS = OBA_ECO_SKEW_TARGET=70 OBA_ECO_SLEW_MARGIN=10 OBA_ECO_HOLD_MARGIN=5 OBA_ECO_SETUP_MARGIN=5 OBA_ECO_ROUTE_END_ITERATION=10 \
-	OBA_ECO_CLEAR_RADIUS=1 OBA_ECO_ROUTE_TRIES=4
+	OBA_ECO_CLEAR_RADIUS=1 OBA_ECO_ROUTE_TRIES=4 OBA_ECO_FLAVOUR_TUNE=0
 RTL_DIR ?= rtl
 BUILD ?= build/oba
 SIGNOFF_CONFIG ?= signoff/oba.toml
@@ -43,7 +44,12 @@ SIGNOFF_CONFIG ?= signoff/oba.toml
 RESULTS = $(BUILD)/results/asap7/oba/base
 ECO_RESULTS = $(BUILD)/results/asap7/oba/eco
 # The closing database comes from the final stage of the routed block (base) or of the ECO on it (eco).
-CLOSING_VARIANT ?= base
+CLOSING_VARIANT ?= eco
+# The ECO's kind: 'flavour' mends the last hold and slew misses by threshold-voltage swaps alone, with no new wire
+# (flow/scripts/eco_flavour.tcl); 'route' tunes the clocks, repairs with new buffers and routes the touched nets
+# again (flow/scripts/eco.tcl and eco_route.tcl), whose route session sweeps the whole block on this design and was
+# stopped by the memory limit in run r22.
+ECO_KIND ?= flavour
 FINAL_RESULTS = $(BUILD)/results/asap7/oba/$(CLOSING_VARIANT)
 KEYS = $(BUILD)/keys
 
@@ -71,7 +77,7 @@ CTS_INPUTS = $(LATE_INPUTS) flow/scripts/cts_pre.tcl flow/scripts/scan_chains.tc
 	flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl
 FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
 ECO_INPUTS = $(LATE_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_lib.tcl \
-	flow/scripts/eco_route.tcl
+	flow/scripts/eco_route.tcl flow/scripts/eco_flavour.tcl
 
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
@@ -106,7 +112,8 @@ else
 $(error CLOSING_VARIANT is base or eco, not '$(CLOSING_VARIANT)')
 endif
 
-# ECO on the routed block, in two sessions: flow/scripts/eco.tcl tunes the clocks and repairs against extracted
+# ECO on the routed block. The flavour kind (the default) is one session that swaps threshold-voltage flavours and
+# writes the routed wires unchanged. The route kind runs two sessions: flow/scripts/eco.tcl tunes the clocks and repairs against extracted
 # parasitics and takes the wires off the nets it touched, and flow/scripts/eco_route.tcl routes them again. Its result
 # is the flow variant 'eco' (5_route.odb there), from which the final stages run with CLOSING_VARIANT=eco; the stages
 # before stay in 'base'. In run r13 its incremental route, then in one session with the edits, swept the whole block
@@ -115,7 +122,7 @@ endif
 .PHONY: eco
 eco: route
 	@mkdir -p $(KEYS) $(ECO_RESULTS)
-	@key=$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS) $(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS)'; \
+	@key=$$( { echo '$(RTL_DIR) $(DONT_USE_CELLS) $(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) $(ECO_KIND)'; \
 	  sha1sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_INPUTS); } | sha1sum | cut -c1-16 ); \
 	if [ -z "$(filter eco,$(FORCE))" ] && [ -f $(ECO_RESULTS)/5_route.odb ] && [ "$$key" = "$$(cat $(KEYS)/eco.key 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/5_route.odb kept"; \
@@ -125,11 +132,16 @@ eco: route
 	  cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_pre_eco.odb && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_pre_eco.sdc && \
 	  cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt && \
 	  cp $(BUILD)/reports/asap7/oba/base/5_route_drc.rpt $(ECO_RESULTS)/5_3_pre_eco_drc.rpt && \
+	  if [ '$(ECO_KIND)' = flavour ]; then \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=5_4_eco_flavour run; \
+	  else \
 	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -f $(ECO_RESULTS)/5_4_eco.odb -a -f $(ECO_RESULTS)/5_4_eco.sdc -a -f $(ECO_RESULTS)/5_4_eco_nets.txt && \
 	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run; \
+	  fi && \
 	  test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc && echo $$key > $(KEYS)/eco.key; \
 	fi
 

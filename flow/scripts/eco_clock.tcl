@@ -167,7 +167,8 @@ proc eco_clock_spread {windows functional_clocks corners offsets} {
   return $worst
 }
 
-proc eco_clock_tune {} {
+# leg_edits: the kinds of scan leg edit allowed (a flavour ECO, which routes nothing, leaves out remove)
+proc eco_clock_tune {{leg_edits {slower faster remove}}} {
   set block [ord::get_db_block]
   set target $::env(OBA_ECO_SKEW_TARGET)
   set functional_clocks {}
@@ -301,7 +302,7 @@ proc eco_clock_tune {} {
       set tried {}
       foreach cell $chain {
         set old [[$cell getMaster] getName]
-        foreach direction {slower faster remove} {
+        foreach direction $leg_edits {
           if {"$old $direction" in $tried} {
             continue
           }
