@@ -77,7 +77,7 @@ CTS_INPUTS = $(LATE_INPUTS) flow/scripts/cts_pre.tcl flow/scripts/scan_chains.tc
 	flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl
 FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
 ECO_INPUTS = $(LATE_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_lib.tcl \
-	flow/scripts/eco_route.tcl flow/scripts/eco_flavour.tcl
+	flow/scripts/eco_route.tcl flow/scripts/eco_flavour.tcl flow/scripts/eco_apply.tcl
 
 # A stage runs again when the hash of its inputs or of the result of the stage
 # before it changes; file dates don't count. FORCE=STAGE runs that stage
@@ -128,13 +128,16 @@ eco: route
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/5_route.odb kept"; \
 	else \
 	  rm -f $(KEYS)/eco.key $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_eco.odb \
-	    $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_4_eco_nets.txt && \
+	    $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_swaps.txt && \
 	  cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_pre_eco.odb && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_3_pre_eco.sdc && \
 	  cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt && \
 	  cp $(BUILD)/reports/asap7/oba/base/5_route_drc.rpt $(ECO_RESULTS)/5_3_pre_eco_drc.rpt && \
 	  if [ '$(ECO_KIND)' = flavour ]; then \
 	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=5_4_eco_flavour run; \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=5_4_eco_flavour run && \
+	  test -f $(ECO_RESULTS)/5_4_eco_swaps.txt && \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run; \
 	  else \
 	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) $(LATE_PLACE_VARS) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco run && \

@@ -12,7 +12,8 @@
 # A swap is kept only if it raises the endpoint's slack (or lowers the pin's slew), leaves no more hold shortfall
 # below the margin over the whole block than before, and leaves the worst setup slack at or above the smaller of its
 # value before the swap and OBA_ECO_SETUP_MARGIN ps. Every kept swap is printed. The session then checks that every
-# cell kept its footprint and place and every net its pins, and writes 5_route.odb and 5_route.sdc of this flow
+# cell kept its footprint and place and every net its pins, and lists the swaps (5_4_eco_swaps.txt), which
+# flow/scripts/eco_apply.tcl applies to the route stage's database to write 5_route.odb and 5_route.sdc of this flow
 # variant, from which the final stages run as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_pre_eco.odb 5_3_pre_eco.sdc
@@ -39,7 +40,9 @@ proc eco_net_pins { net } {
   return [lsort $pins]
 }
 set before_insts [dict create]
+set before_masters [dict create]
 foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
   dict set before_insts [$inst getName] [list [eco_footprint [[$inst getMaster] getName]] {*}[$inst getLocation] \
     [$inst getOrient]]
 }
@@ -293,5 +296,16 @@ foreach entry $remaining {
   lassign $entry iterm slack
   puts [format "eco flavour: left under the hold margin: %s %.2f ps" [eco_iterm_name $iterm] $slack]
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force [file join $::env(RESULTS_DIR) 5_3_pre_eco.sdc] [file join $::env(RESULTS_DIR) 5_route.sdc]
+# The swaps are written as a list and applied to the route stage's database in a session of its own
+# (flow/scripts/eco_apply.tcl). This session's extraction re-encodes the routed wires: in run r24 the database that
+# it wrote had 17 M2 wire ends whose extension the GDS then lacked (sign-off's gds/wires check), with no swap near
+# them.
+set stream [open [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt] w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $before_masters $name] ne $master} {
+    puts $stream "$name $master"
+  }
+}
+close $stream
