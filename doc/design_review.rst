@@ -79,8 +79,11 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        middle of the west edge.
      - Runs r07, r08 and r11 with scripts/clock_report.tcl per domain and corner: clk_core 587 ps at the slow corner
        in the first flow tree (r07), 489 ps at best from the builder's settings (r08), and 465.5 ps and 459.6 ps on
-       the routed blocks of runs r11 and r13 with those settings and extracted parasitics, so the limit is missed
-       and the hand-built trunk is still to be tried.
+       the routed blocks of runs r11 and r13 with those settings and extracted parasitics. The hand-built trunk
+       (runs r14 and r15 on) did not reach it either: on run r24's routed block, with extracted parasitics, clk_core
+       is 538.6 ps at the slow corner and 367.3 ps at the fast one, clk_reg 419.1 ps at the slow corner. The plan's
+       budget puts 360 ps between the port and the latest flop before any tree level, so the limit stays missed
+       (an open sign-off item).
    * - 10
      - 1,840 SRAM inputs need thousands of hold buffers, so the cell count lands well above the estimate.
      - serious
@@ -89,7 +92,9 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - Run r01 (cell count by unit, SLICERS choice), runs r02 and r04 (placed cell counts), run r07 (9,755 hold
        buffers, +2.1% area), run r10 (chains grouped by clock net: 5,421), run r11 (4,020 at the tree and 628 at
        global routing) and run r13 (5,444 at the tree and 465 at global routing, with 15 ps of setup margin). The SRAMs are hung on the register tree beside their nearest leaf buffer, about as early as
-       the registers around them (r11: clocked 168 to 353 ps at the fast corner), not yet a level early.
+       the registers around them (r11: clocked 168 to 353 ps at the fast corner), not yet a level early. Run r24:
+       3,053 hold buffers at the tree and 1,749 at global routing, 104,074 placed cells in all; hold passes at every
+       corner on the routed block after the flavour ECO (runs/r24_signoff.rst).
    * - 11
      - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
      - minor
@@ -99,6 +104,9 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        not yet in the flow. Sign-off's shift timing of runs r11 and r13 (scan paths timed once the constraints
        stopped holding the clock gates' SE pins) is in the runs' records; in run r13, at the fast corner, res_tready's
        paths into D pins miss hold by up to 15.0 ps and three scan links (one from scan_in[46]) by 2.0 to 3.0 ps.
+       The delay cells are in the flow since run r15. On run r24's routed block the shift skew over all flops is
+       132.9 ps at the slow corner and 96.0 ps at the fast one (clock report, extracted parasitics), still over 80
+       ps, mostly from clk_reg's own 107.6 ps; shift timing passes at every corner after the flavour ECO.
    * - 12
      - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
      - minor
@@ -144,7 +152,9 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        func constraints, slow corner, extracted parasitics, 5% derate): res_tdata +76.6 ps, res_tlast +124.7 ps,
        res_tvalid +134.1 ps of setup, so the built tree left the budget met without the branch. Sign-off timed the routed block of run r11 (one routing pass) in
        func and capture; its setup misses at the slow corner (7 endpoints, worst -10.3 ps) were not read out port
-       by port, so the stream outputs' own margin is still to be reported.
+       by port, so the stream outputs' own margin is still to be reported. Run r24 (closing database, func, slow
+       corner, extracted parasitics, 5% derate, the timing-model session): res_tdata +123.7 ps, res_tlast +152.5
+       ps and res_tvalid +132.9 ps of setup, so the budget is met without the branch.
    * - 18
      - The trunk setting in the flow (16 taps, gates cloned at 30 flops) measured 537 ps of clk_core insertion in its
        trial, against 350 ps, and the deeper tree adds unshared clock path under 5% OCV.

@@ -6,16 +6,16 @@ it must provide around the block, and what is still open. Ports, registers and r
 Cusimanse-OBA interface, every pin as placed is listed in Cusimanse-OBA pins as built, and every timing exception
 with its reason in Cusimanse-OBA timing exceptions.
 
-The figures below come from the routed block of run r13, the best routed database so far. That block is **not
-signed off** (see `Open items`_). Every timing figure rests on the fakeram macros' typical-only views, with a 10%
+The figures below come from run r24's closing database: the clean route of run r24 with its flavour ECO (runs/r24_signoff.rst).
+That block is **not signed off** (see `Open items`_). Every timing figure rests on the fakeram macros' typical-only views, with a 10%
 derate on them, and every power and IR figure on their Liberty power, so all of these are estimates.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views into build/handoff from the closing database (by default the final stage's
-``6_final.odb``, ``6_final.gds`` and ``6_final.spef``; ``CLOSING=...`` names another, such as an ECO's). It takes
-about half an hour on two threads, nearly all of it in the six timing-model sessions, and a step runs again only
+``6_final.odb``, ``6_final.gds`` and ``6_final.spef``; ``CLOSING=...`` names another, such as an ECO's). It took
+18 minutes on two threads in run r24, nearly all of it in the six timing-model sessions, and a step runs again only
 when the content of its inputs changes. Dates are cleared from the GDS and the SPEF, so a rebuild from the same
 database is byte-equal. ``make views`` copies the LEF and the timing models into views/, where they are committed
 and where sign-off's rebuilt check compares them with a fresh build.
@@ -41,9 +41,9 @@ The models are written one corner per session, because with two corners loaded i
 take the slow corner's clock-to-output times. They are written from each mode's SDC without set_driving_cell, so
 that no arc includes the delay of an assumed driver, and the writer drops the derates, so the SoC applies its own.
 The delivered SDCs keep set_driving_cell and set_load as the block was signed off against them (a BUFx4 and 10 fF
-at every port) and end by propagating every clock. They need no sign-off helper: read in OpenSTA on the routed
-block of run r13 with its SPEF, the func constraints gave sign-off's slow-corner figures, +0.8 ps of setup and
-+8.2 ps of hold slack. ``make docs`` regenerates the pin list and the exception table from the closing database and
+at every port) and end by propagating every clock. They need no sign-off helper. The timing-model sessions, which read each mode's
+constraints without set_driving_cell on run r24's closing database and its SPEF, gave in func +24.1 ps of setup at
+the slow corner and +4.2 ps of hold at the fast corner (sign-off on the same database: +24.1 ps of setup at the slow corner and +4.2 ps of hold at the fast one). ``make docs`` regenerates the pin list and the exception table from the closing database and
 the constraints, and ``make docs-check`` fails when the committed pages differ from them.
 
 Clocks
@@ -57,43 +57,39 @@ capture pulses are taken from them.
 Each tree starts at its controller. Capture uses the functional trees, and in shift scan_clk passes all three
 controllers, so it reaches every scan flop through the three trees. The insertion delay below is the latest
 arrival at a register, and the skew the spread between registers, measured by scripts/clock_report.tcl on the
-routed block with extracted parasitics and 5% derate (run r13). The specification allows 350 ps and 80 ps.
+closing database with extracted parasitics and 5% derate (run r24). The specification allows 350 ps and 80 ps;
+the misses are open items.
 
 ========= ================ ====================== ======================
 Clock     Modes            Slow: insertion, skew  Fast: insertion, skew
 ========= ================ ====================== ======================
-clk_core  func, capture    459.6 ps, 96.4 ps      338.9 ps, 88.2 ps
-clk_fe    func, capture    301.5 ps, 41.4 ps      204.0 ps, 40.5 ps
-clk_reg   func, capture    363.2 ps, 75.4 ps      261.1 ps, 73.6 ps
-scan_clk  shift            478.9 ps, 208.9 ps     352.5 ps, 180.3 ps
+clk_core  func, capture    538.6 ps, 73.3 ps      367.3 ps, 47.8 ps
+clk_fe    func, capture    318.0 ps, 35.8 ps      207.1 ps, 30.7 ps
+clk_reg   func, capture    419.1 ps, 107.6 ps     304.9 ps, 96.0 ps
+scan_clk  shift            616.4 ps, 132.9 ps     422.6 ps, 96.0 ps
 ========= ================ ====================== ======================
 
 The timing models carry the insertion at each clock pin as a min and a max clock tree path, without derates. These
-are the rising-edge figures of the run r13 models:
+are the rising-edge figures of the run r24 models, and the mean arrival at the registers that the model sessions
+report:
 
 ========= ====== ===================== ===================== ======================
 Clock     Mode   Slow: min, max        Fast: min, max        Mean arrival, slow/fast
 ========= ====== ===================== ===================== ======================
-clk_core  func   320.1 ps, 483.3 ps    224.2 ps, 336.1 ps    373.2 ps, 262.6 ps
-clk_fe    func   217.2 ps, 335.2 ps    140.1 ps, 229.8 ps    244.5 ps, 163.0 ps
-clk_reg   func   249.2 ps, 395.7 ps    165.8 ps, 270.5 ps    288.1 ps, 201.9 ps
-scan_clk  shift  235.7 ps, 470.1 ps    151.8 ps, 350.4 ps    366.0 ps, 254.9 ps
+clk_core  func   382.2 ps, 590.4 ps    263.3 ps, 404.1 ps    458.8 ps, 315.4 ps
+clk_fe    func   223.7 ps, 335.6 ps    142.8 ps, 230.3 ps    263.9 ps, 172.1 ps
+clk_reg   func   270.6 ps, 396.4 ps    185.5 ps, 283.8 ps    327.5 ps, 234.8 ps
+scan_clk  shift  402.0 ps, 580.4 ps    276.4 ps, 399.6 ps    488.2 ps, 329.1 ps
 ========= ====== ===================== ===================== ======================
 
-The max figure is the latest clock pin of any register, the controllers' own flops included (clk_core's is
-u_clock_core.state_q, 507.4 ps with the 5% derate at the slow corner), which is why it lies above the registers'
-insertion in the table before. The last column is the mean arrival at the registers with derates, from which the
-port budgets count. The capture models of run r13 carried a max clock tree path about twice as long (1,054 ps
-for clk_core at the slow corner) and a negative-unate pair. The cause is the model writer: each controller's mux
-takes its leg enables from the controller's own flops, which run on the controller's output clock, and in capture,
-where those enables are not held constant, the writer counted the way from the clock port through such a flop and
-the mux's enable pin back into the tree as a clock tree path. To the timer those enables are data with a gating
-check inside the block. scripts/timing_model.tcl now disables the mux's enable arcs before it writes a model; on
-run r13's database the capture model at the slow corner then gave clk_core 483.3 ps, the func figure, and no
-negative-unate arc. The models in views/ were rebuilt with it from run r13's database: the capture models now give
-the func figures. The disabled arcs also move the clock pins' fall figures and the port arcs by up to about
-0.05 ps, since the mux's output slew no longer counts them, and the leakage that the models carry fell from 5.687
-to 5.580 mW at the slow corner in func; that change was not traced further.
+The max figure is the latest clock pin of any register, the controllers' own flops and the SRAMs included, which is
+why it can lie above the registers' insertion in the table before. The capture models give the func figures. The
+last column is the mean arrival at the registers with derates, from which the port budgets count. Each clock
+controller's mux takes its leg enables from the controller's own flops, which run on the controller's output
+clock; in capture, where those enables are not held constant, the model writer would count the way from the clock
+port through such a flop and the mux's enable pin back into the tree as a clock tree path (run r13's capture
+models gave clk_core 1,054 ps). To the timer those enables are data with a gating check inside the block, so
+scripts/timing_model.tcl disables the mux's enable arcs before it writes a model.
 
 The port timing in the models counts from the clock pins, with the block's tree included, so nothing is added for
 it at the SoC. The SoC clocks its own registers on each interface at about the mean arrival above, as the budgets
@@ -125,23 +121,24 @@ In shift every functional port and every scan port has 2 ns of input and output 
 resets, scan_en and test_capture_sel are bounded by one scan_clk period. In func test_mode is held at 0, and in
 capture test_mode at 1 and scan_en at 0.
 
-At the clock pins, the func models give these figures (capture's port arcs are the same, outputs at 10 fF, no
-derates). A negative setup time means that the data may arrive after the clock edge at the pin, and the hold time
-says how long after that edge it must stay:
+At the clock pins, the func models of run r24 give these figures (capture's port arcs are the same, outputs at 10
+fF, no derates). A negative setup time means that the data may arrive after the clock edge at the pin, and the hold
+time says how long after that edge it must stay:
 
 =============================== ============================ ============================
 Ports                           Slow                         Fast
 =============================== ============================ ============================
-fe_valid, fe_data (clk_fe)      setup -66.8 ps, hold 162.5   setup -74.7 ps, hold 130.5
-res_tready (clk_core)           setup -60.9 ps, hold 296.3   setup -68.5 ps, hold 218.2
-reg_* inputs (clk_reg)          setup -76.6 ps, hold 236.5   setup -108.5 ps, hold 169.8
-res_* outputs (clk_core)        clock to output 592 to 769   clock to output 368 to 457
-reg_ack, reg_rdata (clk_reg)    clock to output 458 to 669   clock to output 287 to 401
-scan_out (its chain's clock)    clock to output 475 to 635   clock to output 295 to 461
+fe_valid, fe_data (clk_fe)      setup -59.4 ps, hold 176.3   setup -68.6 ps, hold 121.3
+res_tready (clk_core)           setup -161.7 ps, hold 357.5  setup -136.4 ps, hold 249.3
+reg_* inputs (clk_reg)          setup -57.2 ps, hold 235.3   setup -111.1 ps, hold 188.7
+res_* outputs (clk_core)        clock to output 705 to 819   clock to output 442 to 517
+reg_ack, reg_rdata (clk_reg)    clock to output 515 to 604   clock to output 324 to 392
+scan_out (its chain's clock)    clock to output 499 to 704   clock to output 324 to 484
 =============================== ============================ ============================
 
-All figures are in ps. In the shift models scan_in has a setup of 6.8 ps and a hold of 269.8 ps against scan_clk
-at the slow corner (5.8 and 214.3 ps fast), and scan_out a clock to output of 495 to 655 ps (309 to 474 ps fast).
+All figures are in ps, the worst over each group's pins and edges. In the shift models scan_in has a setup of
+-203.1 ps and a hold of 386.8 ps against scan_clk at the slow corner (-133.9 and 269.0 ps fast), and scan_out a
+clock to output of 644 to 863 ps (406 to 590 ps fast).
 
 The front end has no back-pressure. The stream may be held off for any time: analysis stalls, and occupancy records
 that find no room are dropped and counted.
@@ -185,46 +182,45 @@ Power
 -----
 
 VDD and VSS are fed from the SoC's bumps, which land on the block's M9 straps. Signals use M1 to M7; M8 and M9 carry
-power only, and the LEF blocks M9 between the straps. The straps are 1.6 um wide and run the full height of the
-block, VDD at x = 20.110 + 25 n um (n = 0 to 13) and VSS at x = 7.610 + 25 n um (strap centres).
+power only. Each rail has 2 um straps every 10 um on M8 (across) and M9 (up), the two rails offset by 5 um, so
+that every bump of either rail lands on a crossing of its own rail's straps (flow/scripts/pdn.tcl). The M9 straps
+run the full height of the block, VDD at x = 3.637 + 10 n um (n = 0 to 34) and VSS at x = 8.637 + 10 n um (n = 0 to
+33) (strap centres); the LEF gives them as the VDD and VSS pins.
 
 The IR figure assumes one bump per rail every 50 um, the two rails offset by half a pitch in both directions and the
-array centred on the block (flow/scripts/bumps.tcl). Each bump feeds the nearest strap of its rail, at the strap's
-centre and the bump's height:
+array centred on the block (flow/scripts/bumps.tcl, which checks that each bump lands on a strap of its rail). Each
+bump feeds its rail at its own centre on M9:
 
-===== ==================================== ================================== ===========
-Rail  Bump centres (um, block origin)      Feed points on the M9 straps (um)  Bumps
-===== ==================================== ================================== ===========
-VDD   x = 23.637 + 50 i (i = 0 to 6),      x = 20.110 + 50 i,                 21
-      y = 36.805, 86.805, 136.805          y as the bumps
-VSS   x = 48.637 + 50 i (i = 0 to 5),      x = 57.610 + 50 i,                 24
-      y = 11.805, 61.805, 111.805, 161.805 y as the bumps
-===== ==================================== ================================== ===========
+===== ================================================================ ===========
+Rail  Bump centres (um, block origin)                                  Bumps
+===== ================================================================ ===========
+VDD   x = 23.637 + 50 i (i = 0 to 6), y = 36.805, 86.805, 136.805      21
+VSS   x = 48.637 + 50 i (i = 0 to 5), y = 11.805, 61.805, 111.805,     24
+      161.805
+===== ================================================================ ===========
 
-With these feeds the static drop of run r13 is 5.33% on VDD (37.3 mV) and 9.32% on VSS (65.3 mV), against 3%, both
-worst at the error-sum memory in the east column (estimates: the check counts the 18 SRAMs at their Liberty power on
-the workload, 4.4 mW each, where the specification takes 1.5 mW each). The drop is high over the whole die, not
-only there, and why ground sits twice as high as supply is not yet found. The SoC's own drop comes on top of the
-block's, so the SoC must share the limit between the two levels. The feed points sit on the straps, while a bump
-lands up to 9 um from the strap that it feeds; the SoC's connection over that distance is not in the figures, and
-bumps placed over the straps would avoid it.
+With these feeds the static drop of run r24 is 1.95% (13.6 mV) on VDD and 2.70% (18.9 mV) on VSS, against 3% (21 mV at the typical
+corner), worst on VSS at the error-sum memory in the east column (estimates: the check counts the 18 SRAMs at their
+Liberty power on the workload plus the 1.5 mW each that the specification takes). The SoC's own drop comes on top of
+the block's, so the SoC must share the limit between the two levels.
 
-Power on the bench's workload at the typical corner is 111.2 mW (SRAMs 78.9 mW, clock 17.8 mW, registers 12.3 mW,
-logic 2.2 mW, leakage 2.8 mW), an estimate for the same reason. The models give the leakage at their corner, 5.69
-mW at the slow corner and 2.60 mW at the fast one, and an area of 34,137 um2 (cells and macros).
+Power on the bench's workload at the typical corner is 116.3 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
+SRAM that sign-off adds to Liberty's figure; clock network 22.9 mW, registers 12.3 mW, logic 2.2 mW, leakage 2.7
+mW), an estimate for the same reason. The models give the leakage at their corner, 4.74 mW at the slow corner and
+2.52 mW at the fast one, and an area of 33,717 um2 (cells and macros).
 
 Test
 ----
 
 test_mode is 1 in every test mode and 0 in functional operation. There are 52 scan chains, between scan_in[k] and
-scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r13):
+scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r24):
 
 ========= ======= =========================================================== ========== ======
 Domain    Chains  Chains (k)                                                  Flops each Flops
 ========= ======= =========================================================== ========== ======
 clk_core  40      every k not listed below                                    427, 428   17,119
-clk_fe    10      6, 17, 24, 31, 36, 39, 41, 43, 45, 49                       428, 429   4,283
-clk_reg   2       47, 50                                                      335, 336   671
+clk_fe    10      6, 17, 24, 31, 36, 38, 41, 43, 45, 50                       428, 429   4,283
+clk_reg   2       47, 49                                                      335, 336   671
 ========= ======= =========================================================== ========== ======
 
 The scan flops (SDFHx1) have only an inverted output, and each feeds the next flop's scan input from it, so every
@@ -260,46 +256,33 @@ test_capture_sel names then opens its gate, for exactly two functional cycles, a
 rises. Only one domain is pulsed in a capture, so no path launched in one domain is captured in another, and the
 SoC's test constraints must keep the same exclusion. The pulse simulation of the three controllers (tests/pulse)
 shows exactly two pulses at the selected controller and none at the others in all 192 captures of its run, at 48
-phase offsets, with no pulse narrower than half a period (PULSE PASS, run r13). Sign-off's crossings rule does not
+phase offsets, with no pulse narrower than half a period (PULSE PASS, run r24). Sign-off's crossings rule does not
 accept a logically exclusive group without a shared clock mux, so that item stands open as a fault of the tool with
 the simulation in its place (see below).
 
 Open items
 ----------
 
-The block of run r13 ended sign-off with SIGNOFF FAIL. Each item below stands in the sign-off pending list
-(signoff/pending) with its figure, or among the open items of the README (Cusimanse-OBA, section What is closed and
-what is open); the last row was found while building the hand-off views. The SoC should plan with these figures
-until a closing run replaces them.
+Run r24's sign-off of this database ended with all that failed on the sign-off pending list (signoff/pending) but for
+its rebuilt check, which then still compared the views of an earlier database; the views in views/ are this
+database's. Each item below stands in the pending list with its figure. The SoC should plan with these figures.
 
 ============================== =========================================================================================
-Item                           Figure (run r13) and state
+Item                           Figure (run r24) and state
 ============================== =========================================================================================
-Detailed routing               One pass of the router only, for time: 17,148 router markers, 3,345 of them shorts,
-                               mostly at the cells' pin access on M2
-DRC (kit deck)                 419 markers from the unfinished route, most of them at x 99 to 119 um, y 19 to 32 um
-LVS                            1,597 shorts traced in the GDS, from the unfinished route
-Static IR drop                 5.33% on VDD and 9.32% on VSS against 3% (estimates, see `Power`_); wider M8 and M9
-                               straps under the bump columns are the next grid
-Hold, func and capture         -3.2 ps at the fast corner, 11 endpoints (estimate); the ECO stage repairs it on the
-                               routed block but its incremental route stopped (DRT-1231), so no repaired
-                               database exists yet
-Hold, shift                    -15.0 ps at the fast corner and -4.3 ps at the typical one, res_tready into two D
-                               pins under the tester's port budget, and 2.0 to 3.0 ps on three scan links
-                               (estimates)
-Clock insertion and skew       clk_core 459.6 ps and 96.4 ps, clk_reg 363.2 ps, scan_clk in shift 478.9 ps and
-                               208.9 ps, against 350 ps and 80 ps (estimates)
-Clock slew                     92.7 ps at the typical corner against 60 ps, 15 clock pins, at the clk_reg reset
-                               synchronizer
+Clock insertion and skew       clk_core 538.6 ps, clk_reg 419.1 ps and scan_clk in shift 616.4
+                               ps of insertion at the slow corner against 350 ps; skew 107.6 ps in clk_reg and
+                               132.9 ps in shift against 80 ps (see `Clocks`_)
+Slew                           One pin, clone_1__171154_/SE (the scan-enable input of a cloned clock gate), 0.3238 ns at
+                               the slow corner against 0.32 ns, fed over 193 um of wire by one repair buffer; the next
+                               rebuild buffers the net at the gate
 Capture crossings              Sign-off's rule rejects the one logically exclusive group (tool item); the pulse
                                simulation stands in
-Size                           105,860 standard cells on the routed block, about twice the planned 50,000
-Capture models                 The clock pins' max clock tree path is about twice the func figure, cause not
-                               found (see `Clocks`_); use the func models' insertion
+Size                           104,074 standard cells on the routed block, about twice the planned 50,000
 ============================== =========================================================================================
 
-Setup passes in every mode and at every corner (+0.8 ps at the slow corner, an estimate). The README also lists
-these known weaknesses, which the SoC should know of:
+Setup and hold pass in every mode and at every corner (+24.1 ps of setup at the slow corner and +4.2 ps of hold at
+the fast one, estimates). The README also lists these known weaknesses, which the SoC should know of:
 
 - With the DECIDE floor at its reset value of 0, a clean 4096-QAM minislot is graded order 0 about half the time, so
   software must set the floor.
