@@ -343,11 +343,84 @@ proc balance_calibrate {source masters x y} {
   return $delays
 }
 
+# How far a job's mean arrival lies outside its window, by corner: positive where it is early
+proc balance_miss {job} {
+  lassign $job label load pins clock goal
+  set current [balance_mean_arrival [lmap pin $pins {balance_arrival $pin $clock}]]
+  return [dict map {corner window} $goal {
+    lassign $window low high
+    set time [dict get $current $corner]
+    expr {$time < $low ? $low - $time : ($time > $high ? $high - $time : 0.0)}
+  }]
+}
+
+proc balance_current {job} {
+  lassign $job label load pins clock goal
+  return [balance_mean_arrival [lmap pin $pins {balance_arrival $pin $clock}]]
+}
+
+# Delay chains for a list of jobs {label load pins clock goal}, in two rounds: the chain from the stage delays, then
+# once more from what the first chain gave
+proc balance_run {jobs delays shortest} {
+  set chains {}
+  for {set round 1} {$round <= 2} {incr round} {
+    set changed 0
+    foreach job $jobs {
+      lassign $job label load pins clock goal
+      set miss [balance_miss $job]
+      set worst [tcl::mathfunc::max {*}[lmap time [dict values $miss] {expr {abs($time)}}]]
+      if {$worst < $shortest / 2} {
+        continue
+      }
+      # the arrival without the chain, taking the chain's delay as the stage delays add it up
+      set base [balance_current $job]
+      if {[dict exists $chains $label]} {
+        set base [dict map {corner time} $base {expr {$time - [dict get [dict get $chains "$label delay"] $corner]}}]
+        balance_unchain [dict get $chains $label]
+        dict unset chains $label
+        set changed 1
+      }
+      set needed [dict map {corner window} $goal {
+        lassign $window low high
+        list [expr {$low - [dict get $base $corner]}] [expr {$high - [dict get $base $corner]}]
+      }]
+      set longest [tcl::mathfunc::max {*}[lmap window [dict values $needed] {lindex $window 1}]]
+      set limit [expr {max(0, int(ceil($longest / $shortest)) + 2)}]
+      set masters [balance_fit $needed $delays $limit]
+      set chain_delay [dict map {corner window} $needed {set window 0.0}]
+      foreach master $masters {
+        set chain_delay [dict map {corner time} $chain_delay {expr {$time + [dict get $delays $master $corner]}}]
+      }
+      if {![llength $masters]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      set source [$load getNet]
+      dict set chains $label [balance_chain $source [list $load] $masters $x $y]
+      dict set chains "$label delay" $chain_delay
+      set changed 1
+      puts "clock balance: round $round, $label needs [balance_format_window $needed] ps: [llength $masters] cells\
+        ([join [lsort -unique $masters] {, }])"
+    }
+    if {!$changed} {
+      break
+    }
+    balance_update
+  }
+}
+
 # arrivals of the built tree
 balance_update
 set registers [balance_report before $controllers]
 set buffer_master [lindex $::env(CTS_BUF_LIST) 0]
 set delay_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# stage delays of the delay cells on this tree's own wires, for every balancing step below
+set calibration_leg [lindex [dict values $controllers] 0 1]
+lassign [[$calibration_leg getInst] getLocation] x y
+set delays [balance_calibrate [$calibration_leg getNet] $delay_masters $x $y]
+set shortest [tcl::mathfunc::min {*}[concat {*}[lmap {master corners} $delays {dict values $corners}]]]
+balance_update
 
 # far leaf sinks
 # The tree builder sometimes puts a register into a leaf cluster far from the rest (run r13: the clk_reg reset
@@ -458,6 +531,92 @@ foreach group $far_groups {
   puts [format "clock balance: %d sinks of %s onto %s, fed from %s within %.0f um (at %s ps against the leaf's input at %s)" \
     [llength $iterms] [$net getName] [[lindex $cells 0] getName] [$feed getName] $reach [balance_format $feed_arrival] \
     [balance_format $leaf_input]]
+}
+
+# The far sinks' buffers get their delay cells now, so that the leaf balance below sees them as built.
+set far_jobs {}
+foreach tap $taps {
+  lassign $tap cell iterms target clock
+  # anywhere between the arrival that the sinks had and their domain's mean
+  set mean [balance_mean_arrival [lmap entry [dict get $registers $clock] {lindex $entry 1}]]
+  lappend far_jobs [list "far sinks of [$cell getName]" [$cell findITerm A] [lmap iterm $iterms {balance_pin $iterm}] $clock \
+    [dict map {corner time} $target {list [expr {min($time, [dict get $mean $corner])}] [expr {max($time, [dict get $mean $corner])}]}]]
+}
+if {[llength $far_jobs]} {
+  balance_update
+  balance_run $far_jobs $delays $shortest
+  foreach job $far_jobs {
+    puts "clock balance: [lindex $job 0] outside its goal by [balance_format [balance_miss $job]] ps"
+  }
+  balance_update
+  set registers [balance_report far $controllers]
+}
+
+# leaf balance
+# In the domains that OBA_LEAF_BALANCE_CLOCKS names, each leaf buffer whose registers' mean arrival lies more than
+# OBA_LEAF_BALANCE_WINDOW ps before that of the domain's latest leaf, at some corner, gets delay cells at its input
+# that bring it into that window at every corner. The latest leaf sets the domain's insertion, which stays as it was.
+set leaf_clocks [expr {[info exists ::env(OBA_LEAF_BALANCE_CLOCKS)] ? $::env(OBA_LEAF_BALANCE_CLOCKS) : {}}]
+set leaf_jobs {}
+foreach clock $leaf_clocks {
+  if {![dict exists $registers $clock]} {
+    error "clock balance: no registers of $clock for the leaf balance"
+  }
+  set leaves {}
+  foreach entry [dict get $registers $clock] {
+    lassign $entry pin arrival
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves [$net getName] [list $pin $arrival]
+  }
+  set means [dict map {name entries} $leaves {balance_mean_arrival [lmap entry $entries {lindex $entry 1}]}]
+  set latest {}
+  dict for {name mean} $means {
+    dict for {corner time} $mean {
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+        dict set latest $corner $time
+      }
+    }
+  }
+  dict for {name mean} $means {
+    set early 0
+    dict for {corner time} $mean {
+      if {$time < [dict get $latest $corner] - $::env(OBA_LEAF_BALANCE_WINDOW)} {
+        set early 1
+      }
+    }
+    if {!$early} {
+      continue
+    }
+    # A leaf net that also feeds a buffer (a far sinks' buffer hung on it) keeps its arrival: delay cells at its
+    # input would delay that buffer's registers as well, which may be the domain's latest already.
+    set feeds_buffer 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_buffer 1
+      }
+    }
+    if {$feeds_buffer} {
+      puts "clock balance: leaf net $name also feeds a buffer and keeps its arrival [balance_format $mean] ps"
+      continue
+    }
+    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    set goal [dict map {corner time} $latest {list [expr {$time - $::env(OBA_LEAF_BALANCE_WINDOW)}] $time}]
+    lappend leaf_jobs [list "leaf [$leaf getName]" [$leaf findITerm A] [lmap entry [dict get $leaves $name] {lindex $entry 0}] \
+      $clock $goal]
+  }
+  puts "clock balance: $clock has [dict size $leaves] leaf buffers, latest mean [balance_format $latest] ps,\
+    [llength [lsearch -all -index 3 $leaf_jobs $clock]] to delay"
+}
+if {[llength $leaf_jobs]} {
+  balance_run $leaf_jobs $delays $shortest
+  foreach job $leaf_jobs {
+    puts "clock balance: [lindex $job 0] outside its goal by [balance_format [balance_miss $job]] ps"
+  }
+  set registers [balance_report leaves $controllers]
 }
 
 # scan legs
@@ -611,13 +770,6 @@ foreach inst [$block getInsts] {
 # Each delay is met at every corner at once by a mix of delay cells of different threshold voltages, whose delays
 # scale differently between corners, measured on this tree's own wires.
 set jobs {}
-foreach tap $taps {
-  lassign $tap cell iterms target clock
-  # anywhere between the arrival that the sinks had and their domain's mean
-  set mean [balance_mean_arrival [lmap entry [dict get $registers $clock] {lindex $entry 1}]]
-  lappend jobs [list "far sinks of [$cell getName]" [$cell findITerm A] [lmap iterm $iterms {balance_pin $iterm}] $clock \
-    [dict map {corner time} $target {list [expr {min($time, [dict get $mean $corner])}] [expr {max($time, [dict get $mean $corner])}]}]]
-}
 foreach leg $legs {
   lassign $leg clock scan_leg needed
   set pin [balance_pin $scan_leg]
@@ -629,14 +781,7 @@ foreach move $sram_moves {
   lassign $move name buffer clock_pin window clock
   lappend jobs [list "SRAM $name" [$buffer findITerm A] [list $clock_pin] $clock $window]
 }
-
-if {[llength $jobs]} {
-  set calibration_leg [lindex [dict values $controllers] 0 1]
-  lassign [[$calibration_leg getInst] getLocation] x y
-  set delays [balance_calibrate [$calibration_leg getNet] $delay_masters $x $y]
-  set shortest [tcl::mathfunc::min {*}[concat {*}[lmap {master corners} $delays {dict values $corners}]]]
-  balance_update
-}
+balance_update
 
 # An SRAM that the new feed leaves no earlier than before goes back to its old feed.
 set kept {}
@@ -669,68 +814,7 @@ if {[llength $kept] < [llength $sram_moves]} {
   balance_update
 }
 
-# How far a job's mean arrival lies outside its window, by corner: positive where it is early
-proc balance_miss {job} {
-  lassign $job label load pins clock goal
-  set current [balance_mean_arrival [lmap pin $pins {balance_arrival $pin $clock}]]
-  return [dict map {corner window} $goal {
-    lassign $window low high
-    set time [dict get $current $corner]
-    expr {$time < $low ? $low - $time : ($time > $high ? $high - $time : 0.0)}
-  }]
-}
-
-proc balance_current {job} {
-  lassign $job label load pins clock goal
-  return [balance_mean_arrival [lmap pin $pins {balance_arrival $pin $clock}]]
-}
-
-# two rounds: the chain from the stage delays, then once more from what the first chain gave
-set chains {}
-for {set round 1} {$round <= 2} {incr round} {
-  set changed 0
-  foreach job $jobs {
-    lassign $job label load pins clock goal
-    set miss [balance_miss $job]
-    set worst [tcl::mathfunc::max {*}[lmap time [dict values $miss] {expr {abs($time)}}]]
-    if {$worst < $shortest / 2} {
-      continue
-    }
-    # the arrival without the chain, taking the chain's delay as the stage delays add it up
-    set base [balance_current $job]
-    if {[dict exists $chains $label]} {
-      set base [dict map {corner time} $base {expr {$time - [dict get [dict get $chains "$label delay"] $corner]}}]
-      balance_unchain [dict get $chains $label]
-      dict unset chains $label
-      set changed 1
-    }
-    set needed [dict map {corner window} $goal {
-      lassign $window low high
-      list [expr {$low - [dict get $base $corner]}] [expr {$high - [dict get $base $corner]}]
-    }]
-    set longest [tcl::mathfunc::max {*}[lmap window [dict values $needed] {lindex $window 1}]]
-    set limit [expr {max(0, int(ceil($longest / $shortest)) + 2)}]
-    set masters [balance_fit $needed $delays $limit]
-    set chain_delay [dict map {corner window} $needed {set window 0.0}]
-    foreach master $masters {
-      set chain_delay [dict map {corner time} $chain_delay {expr {$time + [dict get $delays $master $corner]}}]
-    }
-    if {![llength $masters]} {
-      continue
-    }
-    lassign [[$load getInst] getLocation] x y
-    set source [$load getNet]
-    dict set chains $label [balance_chain $source [list $load] $masters $x $y]
-    dict set chains "$label delay" $chain_delay
-    set changed 1
-    puts "clock balance: round $round, $label needs [balance_format_window $needed] ps: [llength $masters] cells\
-      ([join [lsort -unique $masters] {, }])"
-  }
-  if {!$changed} {
-    break
-  }
-  balance_update
-}
+balance_run $jobs $delays $shortest
 foreach job $jobs {
   puts "clock balance: [lindex $job 0] outside its goal by [balance_format [balance_miss $job]] ps"
 }

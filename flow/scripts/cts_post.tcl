@@ -134,6 +134,52 @@ foreach entry $::oba_sram_clocks {
   $pin connect $sram_net
   puts "SRAM clock $inst_name/clk from [$chosen_net getName], [format %.1f [expr {$chosen_distance / double($micron)}]] um from its register buffer"
 }
+
+# enables of distant clock gates
+# The tree builder clones a design clock gate to the middle of a distant group of its flops, and the clone's enable
+# and test-enable pins stay on the original gate's nets. In run r24 one clone stood 214 um from the driver of its
+# test-enable net and 203 um from that of its enable, and the routed test-enable wire reached 0.332 ns of slew at
+# the slow corner against the 0.32 ns limit, beyond the margin of global routing's repair on estimated wires. Each
+# design clock gate's input that lies more than OBA_GATE_INPUT_REACH um from its net's driver gets a repeater of its
+# own halfway along, so that neither half of the wire is longer than the reach.
+set reach [expr {$::env(OBA_GATE_INPUT_REACH) * $micron}]
+set repeater_master [[ord::get_db] findMaster $::env(OBA_GATE_INPUT_REPEATER)]
+if {$repeater_master eq "NULL"} {
+  error "no cell $::env(OBA_GATE_INPUT_REPEATER) for the clock gates' input repeaters"
+}
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] ||
+      [lsearch -exact $::env(OBA_CLOCK_CONTROLLERS) [lindex [split [$inst getName] .] 0]] >= 0} {
+    continue
+  }
+  foreach pin_name {ENA SE} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    incr repeaters
+    set repeater [odb::dbInst_create $block $repeater_master gate_input_repeater_$repeaters]
+    set repeated [odb::dbNet_create $block gate_input_net_$repeaters]
+    $iterm disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $iterm connect $repeated
+    $repeater setLocation [expr {int(($pin_x + $driver_x) / 2)}] [expr {int(($pin_y + $driver_y) / 2)}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock gate input %s/%s: %.1f um from its driver %s, repeater %s halfway" [$inst getName] $pin_name \
+      [expr {$distance / double($micron)}] [[[$net getFirstOutput] getInst] getName] [$repeater getName]]
+  }
+}
+puts "clock gate inputs repeated: $repeaters"
+
 global_connect
 detailed_placement
 
