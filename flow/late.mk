@@ -33,11 +33,12 @@ export OBA_GATE_CLONE_FLOPS = 30
 # to 66.7 ps (the ECO's clock tuning answers skew on extracted parasitics).
 export OBA_SKIP_GATE_FLOPS = 16
 export OBA_SKIP_GATE_SPAN = 20
-# A design clock gate's enable or test-enable input farther than this from its net's driver gets a repeater halfway
-# (flow/scripts/cts_post.tcl): run r24's only slew miss was a cloned gate's test enable 214 um from its driver.
+# A design clock gate's enable or test-enable input farther than this from its net's driver gets repeaters on the
+# line between them (flow/scripts/cts_post.tcl): run r24's only slew miss was a cloned gate's test enable 214 um from
+# its driver.
 export OBA_GATE_INPUT_REACH = 100
 export OBA_GATE_INPUT_REPEATER = BUFx4_ASAP7_75t_R
-# Domains whose leaf buffers are brought to within OBA_LEAF_BALANCE_WINDOW ps of the domain's latest leaf by delay
+# Domains whose leaf buffers are brought to within OBA_LEAF_BALANCE_WINDOW ps below the domain's latest leaf by delay
 # cells at their inputs (flow/scripts/clock_balance.tcl). clk_reg's registers lie both at the register port on the
 # west edge and, for the modem table's write data, at the east edge: its tree's root sits between them and its
 # leaves' mean arrivals spread from 311 to 418 ps at the slow corner in run r24 (skew 107.6 ps against 80), which

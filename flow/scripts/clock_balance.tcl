@@ -101,8 +101,8 @@ proc balance_unchain {cells} {
 }
 
 # The cells whose counts come nearest a delay window {corner {low high}} at every corner at once: the largest miss
-# over the corners is made smallest, then the number of cells.
-proc balance_fit {needed delays limit} {
+# over the corners is made smallest, then the number of cells. With ceiling set, no mix may pass the window's top.
+proc balance_fit {needed delays limit {ceiling 0}} {
   set masters [dict keys $delays]
   set best {}
   set best_miss inf
@@ -119,6 +119,9 @@ proc balance_fit {needed delays limit} {
           set sum [expr {$sum + $count * [dict get $delays $master $corner]}]
         }
         set miss [expr {max($miss, $low - $sum, $sum - $high)}]
+        if {$ceiling && $sum > $high} {
+          set miss inf
+        }
       }
       if {$miss < $best_miss - 0.5 || ($miss < $best_miss + 0.5 && $total < $best_count)} {
         set best $counts
@@ -359,8 +362,8 @@ proc balance_current {job} {
   return [balance_mean_arrival [lmap pin $pins {balance_arrival $pin $clock}]]
 }
 
-# Delay chains for a list of jobs {label load pins clock goal}, in two rounds: the chain from the stage delays, then
-# once more from what the first chain gave
+# Delay chains for a list of jobs {label load pins clock goal ?ceiling?}, in two rounds: the chain from the stage
+# delays, then once more from what the first chain gave
 proc balance_run {jobs delays shortest} {
   set chains {}
   for {set round 1} {$round <= 2} {incr round} {
@@ -386,7 +389,7 @@ proc balance_run {jobs delays shortest} {
       }]
       set longest [tcl::mathfunc::max {*}[lmap window [dict values $needed] {lindex $window 1}]]
       set limit [expr {max(0, int(ceil($longest / $shortest)) + 2)}]
-      set masters [balance_fit $needed $delays $limit]
+      set masters [balance_fit $needed $delays $limit [expr {[llength $job] > 5 && [lindex $job 5]}]]
       set chain_delay [dict map {corner window} $needed {set window 0.0}]
       foreach master $masters {
         set chain_delay [dict map {corner time} $chain_delay {expr {$time + [dict get $delays $master $corner]}}]
@@ -481,10 +484,23 @@ foreach group $far_groups {
   set clock [lindex $members 0 4]
   # feed: the latest pin within the diameter, under the same clock gate, that the clock reaches no later than the
   # leaf buffer's input, so that the new buffer is at most as late as the leaf; else the least late one, and the
-  # reach grows where there is no pin within it
+  # reach grows where there is no pin within it. Nets that drive registers are left out: the leaf balance below
+  # delays those at their buffer's input, which would delay the far sinks too.
   set leaf [[$net getFirstOutput] getInst]
   set leaf_input [balance_arrival [balance_pin [$leaf findITerm A]] $clock]
-  set subtree [lsearch -all -inline -not -exact [balance_subtree [lindex [balance_ancestors $net] end]] $net]
+  set subtree {}
+  foreach candidate [balance_subtree [lindex [balance_ancestors $net] end]] {
+    set drives_registers 0
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        set drives_registers 1
+        break
+      }
+    }
+    if {!$drives_registers} {
+      lappend subtree $candidate
+    }
+  }
   set reach $far_limit
   set feed ""
   while {$feed eq "" && $reach < 8 * $far_limit} {
@@ -606,7 +622,7 @@ foreach clock $leaf_clocks {
     set leaf [[[$block findNet $name] getFirstOutput] getInst]
     set goal [dict map {corner time} $latest {list [expr {$time - $::env(OBA_LEAF_BALANCE_WINDOW)}] $time}]
     lappend leaf_jobs [list "leaf [$leaf getName]" [$leaf findITerm A] [lmap entry [dict get $leaves $name] {lindex $entry 0}] \
-      $clock $goal]
+      $clock $goal 1]
   }
   puts "clock balance: $clock has [dict size $leaves] leaf buffers, latest mean [balance_format $latest] ps,\
     [llength [lsearch -all -index 3 $leaf_jobs $clock]] to delay"

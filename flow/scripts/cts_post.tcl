@@ -140,8 +140,8 @@ foreach entry $::oba_sram_clocks {
 # and test-enable pins stay on the original gate's nets. In run r24 one clone stood 214 um from the driver of its
 # test-enable net and 203 um from that of its enable, and the routed test-enable wire reached 0.332 ns of slew at
 # the slow corner against the 0.32 ns limit, beyond the margin of global routing's repair on estimated wires. Each
-# design clock gate's input that lies more than OBA_GATE_INPUT_REACH um from its net's driver gets a repeater of its
-# own halfway along, so that neither half of the wire is longer than the reach.
+# design clock gate's input that lies more than OBA_GATE_INPUT_REACH um from its net's driver gets repeaters of its
+# own, evenly spaced on the line between them, so that no stretch is longer than the reach.
 set reach [expr {$::env(OBA_GATE_INPUT_REACH) * $micron}]
 set repeater_master [[ord::get_db] findMaster $::env(OBA_GATE_INPUT_REPEATER)]
 if {$repeater_master eq "NULL"} {
@@ -159,23 +159,31 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
+    set driver [[$net getFirstOutput] getInst]
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found pin_x pin_y
     set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
     if {$distance <= $reach} {
       continue
     }
-    incr repeaters
-    set repeater [odb::dbInst_create $block $repeater_master gate_input_repeater_$repeaters]
-    set repeated [odb::dbNet_create $block gate_input_net_$repeaters]
+    set stretches [expr {int(ceil($distance / double($reach)))}]
     $iterm disconnect
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $repeated
-    $iterm connect $repeated
-    $repeater setLocation [expr {int(($pin_x + $driver_x) / 2)}] [expr {int(($pin_y + $driver_y) / 2)}]
-    $repeater setPlacementStatus PLACED
-    puts [format "clock gate input %s/%s: %.1f um from its driver %s, repeater %s halfway" [$inst getName] $pin_name \
-      [expr {$distance / double($micron)}] [[[$net getFirstOutput] getInst] getName] [$repeater getName]]
+    set source $net
+    for {set step 1} {$step < $stretches} {incr step} {
+      incr repeaters
+      set repeater [odb::dbInst_create $block $repeater_master gate_input_repeater_$repeaters]
+      set repeated [odb::dbNet_create $block gate_input_net_$repeaters]
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm Y] connect $repeated
+      set fraction [expr {double($step) / $stretches}]
+      $repeater setLocation [expr {int($driver_x + ($pin_x - $driver_x) * $fraction)}] \
+        [expr {int($driver_y + ($pin_y - $driver_y) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+      set source $repeated
+    }
+    $iterm connect $source
+    puts [format "clock gate input %s/%s: %.1f um from its driver %s, %d repeaters" [$inst getName] $pin_name \
+      [expr {$distance / double($micron)}] [$driver getName] [expr {$stretches - 1}]]
   }
 }
 puts "clock gate inputs repeated: $repeaters"
@@ -188,10 +196,20 @@ foreach inst $::oba_fixed_cells {
 }
 
 # timing repair against the built tree
-# Port budgets count from the registers' mean clock arrival, which exists only now: the constraints are read again.
+# Port budgets count from the registers' mean clock arrival, which exists only now: the constraints are read again,
+# and once more after the balancing below has moved the arrivals.
 set ::clock_tree_built 1
 source $::env(OBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# tree balancing from the built tree's arrivals: far leaf sinks, leaves, scan legs, SRAM clocks
+source $::env(OBA_FLOW)/scripts/clock_balance.tcl
+
+source $::env(OBA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The exceptions below come after the last reading: with the scan data pins' exception in place, each path tag that
+# the mean arrivals read lists all 22,000 of those pins, and such a reading had not ended after 12 minutes.
 # The test inputs' bound (one clk_core period) reaches the clock pins and the builder's dummy loads through the
 # controllers' multiplexers and the clock gates, and there it is a clock path, not data: in run r06 such endpoints
 # were most of the setup misses ahead of repair. The gates' enable checks and the flops' data pins keep the bound.
@@ -208,9 +226,6 @@ set_false_path -setup -from [get_ports {test_mode scan_en test_capture_sel[*]}] 
 # capture the functional clocks time those D pins.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 set_false_path -hold -from [get_clocks scan_clk] -to $scan_data_pins
-
-# tree balancing from the built tree's arrivals: far leaf sinks, scan legs, SRAM clocks
-source $::env(OBA_FLOW)/scripts/clock_balance.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
