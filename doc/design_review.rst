@@ -2,8 +2,10 @@ Cusimanse-OBA design review
 ===========================
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A
-second reading of the plan against the requirements added rows 13 to 17, and a review of the clk_core trunk by a
-reader who saw only the requirements, the plan and the change added rows 18 to 27. Each row gives the failing case, its
+second reading of the plan against the requirements added rows 13 to 17, a review of the clk_core trunk by a
+reader who saw only the requirements, the plan and the change added rows 18 to 27, and a review of clk_reg's leaf
+balance and the clock gate input repeaters by a reader who saw the requirements, the architecture, the earlier
+review, the plan and the change added rows 28 to 32. Each row gives the failing case, its
 severity, the fix that the plan now carries, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg; flow runs by their record in runs/.
 
@@ -231,3 +233,39 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - The double width is dropped (run r17 on): run r16's route showed the trunk on M4 and M5 with Rect Only
        markers along its wide wires. Double spacing stays.
      - Run r15's global-route overflow and first detailed-route pass.
+   * - 28
+     - A far sinks' buffer fed from a leaf net is delayed with that leaf by the leaf balance: in the first trial the
+       clk_reg reset synchronizer's two flops came out 34.7 ps past the window and clk_reg's insertion rose from 449.2
+       to 485.5 ps at the slow corner. Skipping such a leaf instead leaves its 30 flops (24 reg_rdata bits) about
+       60 ps early, with about 53 ps less output hold slack.
+     - serious
+     - Far sinks take their feed only from nets that drive no registers; a leaf net that still feeds a buffer keeps
+       its arrival.
+     - Tree step on run r24's placed block: the synchronizer's buffer fed from clknet_1_0__leaf_reg_clock_regs, every
+       clk_reg leaf within the window, skew 28.8 ps at the slow corner. Routed figures: run r25.
+   * - 29
+     - The delay fit treats a late miss like an early one, so a leaf can end above the latest leaf and raise the
+       insertion (nine leaves 0.5 to 5.4 ps above in the first trial).
+     - moderate
+     - For leaves no delay mix may pass the window's top at either corner.
+     - Tree step on run r24's placed block: leaves end at most 3.7 ps above the window (estimated stage delays against
+       the timed ones); insertion 460.4 ps against 449.2 ps, the rest from each leaf's own spread.
+   * - 30
+     - The plan quoted shift skew before the scan legs' delay cells (289.8 ps) as the baseline; with the legs the tree
+       step gave 120.3 ps, and the change's 87.6 ps still misses 80 ps.
+     - minor
+     - The plan quotes 120.3 ps and states the remaining miss and its cause (the legs' delay cells cannot match both
+       corners).
+     - Plan, Clock trees; run r25's clock report.
+   * - 31
+     - The port budgets are set from the mean arrival before the balance, which moves clk_reg's mean by about 70 ps, so
+       repair and sign-off time the ports against different references.
+     - minor
+     - The constraints are read again after the balancing, before repair.
+     - Tree step log of run r25.
+   * - 32
+     - One repeater halfway leaves each half of a 213 um gate input at 107 um, above the 100 um reach that the
+       comment promised.
+     - minor
+     - One repeater per 100 um, evenly spaced (two on that input).
+     - Tree step on run r24's placed block: 15 repeaters on 13 inputs. Routed slew: run r25.

@@ -313,5 +313,5 @@ k      Name        Points                                                       
 ====== =========== ============================================================================ =================
 
 A square constellation has u and v in {-(L-1), ..., -1, 1, ..., L-1}. A cross constellation is the S x S square with the
-points removed where both |u| and |v| are at least S - 2c + 1. Each constellation is scaled so that E(k) maps to the
+points removed where both abs(u) and abs(v) are at least S - 2c + 1. Each constellation is scaled so that E(k) maps to the
 pilot power, so a transmitted point (u, v) arrives as (u + jv) / sqrt(E(k)) times the pilot's value.

@@ -118,6 +118,34 @@ the budget above does not close on the measured rates even with no tree level be
 gate's flops within one leaf level, so that the builder has nothing left to pad. Its first buffer must also sit beside
 the controller's gate, which in the trial drove 80 um of wire (49 ps, against 20 ps in run r13).
 
+clk_reg's registers lie in two places: the register port and the shadow configuration at the west edge, and 96
+registers of the modem table's write data (u_reg_port.remote_write_data and modem_low), which the placer puts beside
+the modem table at the east edge, 320 um away. The builder roots clk_reg's register tree between the two, at x = 169
+um, and its two first-level buffers at x = 113 um drive leaves as far west as x = 17 um directly, so that in run r24
+the leaves' mean arrivals spread from 311 to 418 ps at the slow corner (skew 107.6 ps, and the one hold miss before
+the ECO, between two of those leaves). The tree step's balancing (flow/scripts/clock_balance.tcl) therefore adds,
+after the far sinks' buffers, a leaf balance for the domains that OBA_LEAF_BALANCE_CLOCKS names (clk_reg only).
+Each leaf buffer whose registers' mean arrival lies more than 20 ps before the latest leaf's, at either corner, gets
+delay cells at its input, chosen so that their delay at neither corner passes the latest leaf. The far sinks'
+buffers take their feed only from nets that drive no registers, since a feed on a leaf net would be delayed with
+that leaf. The constraints are read again after the balancing, because the port budgets count from the mean
+arrival, which the balance moves by about 70 ps.
+
+On run r24's placed block, on placement estimates at the slow and fast corners, the tree step gives clk_reg a skew of
+28.8 and 25.9 ps (112.0 and 91.0 ps without the balance) and an insertion of 460.4 and 309.8 ps (449.2 and 312.9
+ps). The latest leaf still sets the insertion, about 10 ps later than before because each leaf's own spread adds
+to its mean. Shift skew over all scan flops falls from 120.3 to 87.6 ps at the slow corner, so it still misses 80
+ps there. The scan legs' delay cells cannot match both corners, because the legs need 231.7 ps at the slow corner
+and 170.4 ps at the fast one, a ratio of 1.36, while the delay cells scale by 1.66 to 1.98. clk_core's and clk_fe's
+trees meet the skew target without a leaf balance, and delay at clk_core's leaves would shift its setup margins.
+
+Enables of distant clock gates: the builder clones a gate to the centre of a distant group of its flops and leaves
+the clone's enable and test enable on the original gate's nets. In run r24 one clone's test enable ran 214 um from
+its driver, and its routed wire reached 0.332 ns of slew at the slow corner, beyond the 20% margin of global
+routing's repair on estimated wires. After the tree is built, every design clock gate input more than 100 um from
+its driver gets repeaters evenly spaced on the line between them, one per 100 um (15 repeaters on 13 inputs on run
+r24's placed block).
+
 Crossings
 ---------
 
@@ -362,7 +390,7 @@ and is not analysed.
 For each group:
 
 1. Normalize: with m = max(abs(SI), abs(SQ)) and e = msb(m) - 10, a = SI >> e and b = SQ >> e (arithmetic shift; a left
-   shift by -e when e < 0), so a and b are 12-bit signed with max(|a|, |b|) in [1024, 2048].
+   shift by -e when e < 0), so a and b are 12-bit signed with max(abs(a), abs(b)) in [1024, 2048].
 2. D = a x a + b x b, 24 bits unsigned.
 3. q = floor((n << 34) / D), below 2^22.
 4. cI = a x q and cQ = -b x q; t is the smallest shift for which both cI >> t and cQ >> t fit in 16-bit signed, and the
@@ -380,7 +408,7 @@ The estimator also gives the minislot's signature and counts. With log2q8 as bel
   p = (pow_0 + pow_1 + pow_2 + pow_3) >> 2 (arithmetic).
 - Shape shape_g = clamp((pow_g - p) >> 4, -128, 127).
 - Slope, from z = (a3 + j b3)(a0 - j b0) with zr = a3 a0 + b3 b0 and zi = b3 a0 - a3 b0: if zr <= 0 the slope is 127
-  for zi >= 0 and -127 otherwise; else s = min(floor(|zi| x 128 / zr), 127) and the slope is s with the sign of zi.
+  for zi >= 0 and -127 otherwise; else s = min(floor(abs(zi) x 128 / zr), 127) and the slope is s with the sign of zi.
 - Pilot count np (before interpolation) and data count nd = Kc x W - np.
 
 log2q8(x), for x > 0, is 256 p + LUT[f], where p is the index of the most significant bit of x and f is the four bits
@@ -412,8 +440,8 @@ k    Sk     k    Sk     k    Sk     k    Sk     k    Sk     k    Sk
 ==== ====== ==== ====== ==== ====== ==== ====== ==== ====== ==== ======
 
 Each axis is decided on odd integers: d = 2 floor(u / 64) + 1, clamped to +-(L - 1) for that axis (BPSK's v axis
-decides 0). For a cross constellation both axes are first clamped to +-(S - 1); when both |du| and |dv| are at least
-S - 2c + 1, the axis with the smaller |u| or |v| (v on a tie) moves to +-(S - 2c - 1), keeping its sign. The errors
+decides 0). For a cross constellation both axes are first clamped to +-(S - 1); when both abs(du) and abs(dv) are at least
+S - 2c + 1, the axis with the smaller abs(u) or abs(v) (v on a tie) moves to +-(S - 2c - 1), keeping its sign. The errors
 eu = u - 32 du and ev = v - 32 dv are saturated to [-128, 127], and the entry's error is (eu^2 + ev^2) >> 6.
 
 At the end of the minislot the twelve error sums go into the error-sum memories as two 128-bit words at addresses 2r
@@ -439,8 +467,8 @@ Bursts, MER and attribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A minislot is analysed when it is occupied and has pilots. Walking r upward, an open burst closes before minislot r
-when r is not analysed, its order differs from the burst's, |p(r) - p(r - 1)| exceeds the power step limit, or
-|slope(r) - slope(r - 1)| exceeds the slope step limit, comparing with the burst's previous minislot. An analysed
+when r is not analysed, its order differs from the burst's, abs(p(r) - p(r - 1)) exceeds the power step limit, or
+abs(slope(r) - slope(r - 1)) exceeds the slope step limit, comparing with the burst's previous minislot. An analysed
 minislot with no open burst opens one. The burst closes at the end of the window too.
 
 MER re-reads each analysed minislot at one entry per cycle, equalizes it again and slices every data entry at the
@@ -457,7 +485,7 @@ word leaves. The error-sum words keep bits 127:126 at 0.
 Attribution takes the signature of the burst's first minislot and scans the 64 modem entries once, starting when the
 burst opens; the burst's record waits for the scan. A modem access that waits goes before the next scan, and a clear
 changes only the valid bits. For each valid
-entry, dist = (|p - P| >> 4) + |slope - Q| + sum over g of |shape_g - SH_g|, saturating at 65535. The nearest entry wins
+entry, dist = (abs(p - P) >> 4) + abs(slope - Q) + sum over g of abs(shape_g - SH_g), saturating at 65535. The nearest entry wins
 (lowest index on a tie) and matches when dist <= the match limit. A modem write waits until a scan ends.
 
 Records leave in the order burst records, then the window record. Records from analysis wait for stream room;

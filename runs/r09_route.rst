@@ -1,5 +1,5 @@
 Run r09: routing of run r07's trees (detailed routing not finished)
-==================================================================
+===================================================================
 
 ``make final`` at commit 357ca8c continued run r07 into global and detailed routing (RTL of commit 372e2b2). Global
 routing finished without overflow; detailed routing did not finish in this pass, so there is no routed database, no

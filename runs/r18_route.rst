@@ -1,5 +1,5 @@
 Run r18: full detailed route of run r17's global route
-=====================================================
+======================================================
 
 Run r17's stages up to global routing (the single-width trunk, flow of commit 2cb4f78 and later, RTL of commit
 372e2b2) were taken from the build folder by their keys, and only the route stage ran, with the router's normal

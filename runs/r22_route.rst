@@ -34,7 +34,6 @@ Iteration Violations   Elapsed        Peak memory  Base flow (runs r18, r19, r21
 ========= ============ ============== ============ =====================================================
 0         31,317       58 min 00 s    41.4 GB      33,262 after 1 h 18 min (r21)
 1         3,233        1 h 16 min 58  44.8 GB      3,808 after 1 h 59 min (r18)
-========= ============ ============== ============ =====================================================
 2         2,209        38 min 45 s    (44.8 GB)    2,467 (r18)
 3         93           18 min 05 s    (44.8 GB)    81 (r18)
 4         12           6 min 22 s     (44.8 GB)    15 (r18, r19)
@@ -163,7 +162,7 @@ ran the final stages, the hand-off views and ``signoff run signoff/oba.toml --re
    constrained; not applicable: frozen, antenna, levels, record
 
 - drc: the kit's deck found no marker. The check failed only because signoff/pending still held the DRC row of
-  run r20 ("nothing fails under the pending row oba:drc:rule/*: remove the row"); the row is removed.
+  run r20 ("nothing fails under the pending row ``oba:drc:rule/*``: remove the row"); the row is removed.
 - rebuilt: views/ still holds run r20's Liberty models (area 34,275.8 against 33,709.3 um2 in the fresh build). The
   views have not been copied from this run, since the closing database should be the ECO's.
 - routing: the router's 12 markers above. lvs: 1 short (_088329_ to _088533_ on M2).
