@@ -82,8 +82,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - Runs r07, r08 and r11 with scripts/clock_report.tcl per domain and corner: clk_core 587 ps at the slow corner
        in the first flow tree (r07), 489 ps at best from the builder's settings (r08), and 465.5 ps and 459.6 ps on
        the routed blocks of runs r11 and r13 with those settings and extracted parasitics. The hand-built trunk
-       (runs r14 and r15 on) did not reach it either: on run r24's routed block, with extracted parasitics, clk_core
-       is 538.6 ps at the slow corner and 367.3 ps at the fast one, clk_reg 419.1 ps at the slow corner. The plan's
+       (runs r14 and r15 on) did not reach it either: on run r25's routed block, with extracted parasitics, clk_core
+       is 539.7 ps at the slow corner and 368.4 ps at the fast one, clk_reg 438.9 ps at the slow corner. The plan's
        budget puts 360 ps between the port and the latest flop before any tree level, so the limit stays missed
        (an open sign-off item).
    * - 10
@@ -94,9 +94,10 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - Run r01 (cell count by unit, SLICERS choice), runs r02 and r04 (placed cell counts), run r07 (9,755 hold
        buffers, +2.1% area), run r10 (chains grouped by clock net: 5,421), run r11 (4,020 at the tree and 628 at
        global routing) and run r13 (5,444 at the tree and 465 at global routing, with 15 ps of setup margin). The SRAMs are hung on the register tree beside their nearest leaf buffer, about as early as
-       the registers around them (r11: clocked 168 to 353 ps at the fast corner), not yet a level early. Run r24:
-       3,053 hold buffers at the tree and 1,749 at global routing, 104,074 placed cells in all; hold passes at every
-       corner on the routed block after the flavour ECO (runs/r24_signoff.rst).
+       the registers around them (r11: clocked 168 to 353 ps at the fast corner), not yet a level early. Run r25:
+       2,941 hold buffers at the tree and 1,651 at global routing, 103,982 placed cells in all; hold passes in func
+       and capture at every corner after the flavour ECO, and one scan input link misses in shift
+       (runs/r25_signoff.rst).
    * - 11
      - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
      - minor
@@ -106,9 +107,11 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        not yet in the flow. Sign-off's shift timing of runs r11 and r13 (scan paths timed once the constraints
        stopped holding the clock gates' SE pins) is in the runs' records; in run r13, at the fast corner, res_tready's
        paths into D pins miss hold by up to 15.0 ps and three scan links (one from scan_in[46]) by 2.0 to 3.0 ps.
-       The delay cells are in the flow since run r15. On run r24's routed block the shift skew over all flops is
-       132.9 ps at the slow corner and 96.0 ps at the fast one (clock report, extracted parasitics), still over 80
-       ps, mostly from clk_reg's own 107.6 ps; shift timing passes at every corner after the flavour ECO.
+       The delay cells are in the flow since run r15. On run r24's routed block the shift skew over all flops was
+       132.9 ps at the slow corner, mostly from clk_reg's own 107.6 ps. With clk_reg's leaves balanced (run r25) it
+       is 93.3 ps at the slow corner and 48.5 ps at the fast one (clock report, extracted parasitics), still over
+       80 ps at the slow corner because the legs' delay cells cannot match both corners. In run r25 one link,
+       scan_in[49] into the first flop of chain 49, misses shift hold by 10.0 ps at SS and 3.6 ps at TT.
    * - 12
      - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
      - minor
@@ -156,7 +159,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        func and capture; its setup misses at the slow corner (7 endpoints, worst -10.3 ps) were not read out port
        by port, so the stream outputs' own margin is still to be reported. Run r24 (closing database, func, slow
        corner, extracted parasitics, 5% derate, the timing-model session): res_tdata +123.7 ps, res_tlast +152.5
-       ps and res_tvalid +132.9 ps of setup, so the budget is met without the branch.
+       ps and res_tvalid +132.9 ps of setup, so the budget is met without the branch. Run r25, the same way:
+       res_tdata +124.1 ps, res_tlast +161.4 ps and res_tvalid +139.8 ps.
    * - 18
      - The trunk setting in the flow (16 taps, gates cloned at 30 flops) measured 537 ps of clk_core insertion in its
        trial, against 350 ps, and the deeper tree adds unshared clock path under 5% OCV.
@@ -242,7 +246,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - Far sinks take their feed only from nets that drive no registers; a leaf net that still feeds a buffer keeps
        its arrival.
      - Tree step on run r24's placed block: the synchronizer's buffer fed from clknet_1_0__leaf_reg_clock_regs, every
-       clk_reg leaf within the window, skew 28.8 ps at the slow corner. Routed figures: run r25.
+       clk_reg leaf within the window, skew 28.8 ps at the slow corner. Run r25's routed block: clk_reg skew 38.8
+       ps at the slow corner and 31.1 ps at the fast one.
    * - 29
      - The delay fit treats a late miss like an early one, so a leaf can end above the latest leaf and raise the
        insertion (nine leaves 0.5 to 5.4 ps above in the first trial).
@@ -256,16 +261,18 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - minor
      - The plan quotes 120.3 ps and states the remaining miss and its cause (the legs' delay cells cannot match both
        corners).
-     - Plan, Clock trees; run r25's clock report.
+     - Plan, Clock trees; run r25's clock report: 93.3 ps at the slow corner (miss), 48.5 ps at the fast one.
    * - 31
      - The port budgets are set from the mean arrival before the balance, which moves clk_reg's mean by about 70 ps, so
        repair and sign-off time the ports against different references.
      - minor
      - The constraints are read again after the balancing, before repair.
-     - Tree step log of run r25.
+     - Tree step log of run r25. Its reg_* port budgets pass in sign-off (port skew of clk_reg 17.9 ps against 250 ps
+       at the slow corner).
    * - 32
      - One repeater halfway leaves each half of a 213 um gate input at 107 um, above the 100 um reach that the
        comment promised.
      - minor
      - One repeater per 100 um, evenly spaced (two on that input).
-     - Tree step on run r24's placed block: 15 repeaters on 13 inputs. Routed slew: run r25.
+     - Tree step on run r24's placed block: 15 repeaters on 13 inputs. Run r25's routed block: every slew,
+       capacitance and port buffer item of sign-off passes.
