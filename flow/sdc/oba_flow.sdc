@@ -62,9 +62,12 @@ set_output_delay {*}$outside -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan chains
+# scan_in gets the functional inputs' hold margin: its minimum delay counts from scan_clk's mean arrival in shift,
+# and with none the first flop of chain 49, among clk_reg's latest in shift, was met on global routing's estimated
+# wires and missed hold by 10.0 ps at the slow corner on the routed block (run r25).
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -$input_hold_margin [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
