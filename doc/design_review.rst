@@ -82,8 +82,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - Runs r07, r08 and r11 with scripts/clock_report.tcl per domain and corner: clk_core 587 ps at the slow corner
        in the first flow tree (r07), 489 ps at best from the builder's settings (r08), and 465.5 ps and 459.6 ps on
        the routed blocks of runs r11 and r13 with those settings and extracted parasitics. The hand-built trunk
-       (runs r14 and r15 on) did not reach it either: on run r25's routed block, with extracted parasitics, clk_core
-       is 539.7 ps at the slow corner and 368.4 ps at the fast one, clk_reg 438.9 ps at the slow corner. The plan's
+       (runs r14 and r15 on) did not reach it either: on run r26's routed block, with extracted parasitics, clk_core
+       is 539.7 ps at the slow corner and 368.9 ps at the fast one, clk_reg 439.5 ps at the slow corner. The plan's
        budget puts 360 ps between the port and the latest flop before any tree level, so the limit stays missed
        (an open sign-off item).
    * - 10
@@ -97,7 +97,9 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        the registers around them (r11: clocked 168 to 353 ps at the fast corner), not yet a level early. Run r25:
        2,941 hold buffers at the tree and 1,651 at global routing, 103,982 placed cells in all; hold passes in func
        and capture at every corner after the flavour ECO, and one scan input link misses in shift
-       (runs/r25_signoff.rst).
+       (runs/r25_signoff.rst). Run r26, with scan_in given the functional inputs' 15 ps margin in the flow: 2,993
+       hold buffers at the tree and 1,655 at global routing, 104,038 placed cells, and hold passes in every mode
+       and corner (runs/r26_signoff.rst).
    * - 11
      - In shift, scan_clk reaches flops through three trees of different depth, about 200 ps of skew.
      - minor
@@ -111,7 +113,9 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        132.9 ps at the slow corner, mostly from clk_reg's own 107.6 ps. With clk_reg's leaves balanced (run r25) it
        is 93.3 ps at the slow corner and 48.5 ps at the fast one (clock report, extracted parasitics), still over
        80 ps at the slow corner because the legs' delay cells cannot match both corners. In run r25 one link,
-       scan_in[49] into the first flop of chain 49, misses shift hold by 10.0 ps at SS and 3.6 ps at TT.
+       scan_in[49] into the first flop of chain 49, misses shift hold by 10.0 ps at SS and 3.6 ps at TT. Run r26
+       gives scan_in the functional inputs' hold margin in the flow: shift hold passes at every corner (+16.8 ps at
+       SS, +5.2 ps at FF), and shift skew is 94.2 ps at the slow corner and 49.5 ps at the fast one.
    * - 12
      - The stage budget assumed a fast flop; an RVT scan flop at the slow corner leaves about 680 ps.
      - minor
@@ -160,7 +164,8 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        by port, so the stream outputs' own margin is still to be reported. Run r24 (closing database, func, slow
        corner, extracted parasitics, 5% derate, the timing-model session): res_tdata +123.7 ps, res_tlast +152.5
        ps and res_tvalid +132.9 ps of setup, so the budget is met without the branch. Run r25, the same way:
-       res_tdata +124.1 ps, res_tlast +161.4 ps and res_tvalid +139.8 ps.
+       res_tdata +124.1 ps, res_tlast +161.4 ps and res_tvalid +139.8 ps. Run r26: res_tdata +123.7 ps, res_tlast
+       +155.6 ps and res_tvalid +139.2 ps.
    * - 18
      - The trunk setting in the flow (16 taps, gates cloned at 30 flops) measured 537 ps of clk_core insertion in its
        trial, against 350 ps, and the deeper tree adds unshared clock path under 5% OCV.
@@ -247,7 +252,7 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        its arrival.
      - Tree step on run r24's placed block: the synchronizer's buffer fed from clknet_1_0__leaf_reg_clock_regs, every
        clk_reg leaf within the window, skew 28.8 ps at the slow corner. Run r25's routed block: clk_reg skew 38.8
-       ps at the slow corner and 31.1 ps at the fast one.
+       ps at the slow corner and 31.1 ps at the fast one. Run r26's: 39.6 ps and 31.4 ps.
    * - 29
      - The delay fit treats a late miss like an early one, so a leaf can end above the latest leaf and raise the
        insertion (nine leaves 0.5 to 5.4 ps above in the first trial).
@@ -261,18 +266,19 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - minor
      - The plan quotes 120.3 ps and states the remaining miss and its cause (the legs' delay cells cannot match both
        corners).
-     - Plan, Clock trees; run r25's clock report: 93.3 ps at the slow corner (miss), 48.5 ps at the fast one.
+     - Plan, Clock trees; run r25's clock report: 93.3 ps at the slow corner (miss), 48.5 ps at the fast one; run r26's: 94.2 ps
+       (miss) and 49.5 ps.
    * - 31
      - The port budgets are set from the mean arrival before the balance, which moves clk_reg's mean by about 70 ps, so
        repair and sign-off time the ports against different references.
      - minor
      - The constraints are read again after the balancing, before repair.
      - Tree step log of run r25. Its reg_* port budgets pass in sign-off (port skew of clk_reg 17.9 ps against 250 ps
-       at the slow corner).
+       at the slow corner; 17.4 ps in run r26).
    * - 32
      - One repeater halfway leaves each half of a 213 um gate input at 107 um, above the 100 um reach that the
        comment promised.
      - minor
      - One repeater per 100 um, evenly spaced (two on that input).
-     - Tree step on run r24's placed block: 15 repeaters on 13 inputs. Run r25's routed block: every slew,
-       capacitance and port buffer item of sign-off passes.
+     - Tree step on run r24's placed block: 15 repeaters on 13 inputs. Run r25's and run r26's routed blocks: every
+       slew, capacitance and port buffer item of sign-off passes.
