@@ -6,8 +6,8 @@ it must provide around the block, and what is still open. Ports, registers and r
 Cusimanse-OBA interface, every pin as placed is listed in Cusimanse-OBA pins as built, and every timing exception
 with its reason in Cusimanse-OBA timing exceptions.
 
-The figures below come from run r25's closing database: the release run, one ``make signoff`` call from an empty build
-folder, with its clean route and flavour ECO (runs/r25_signoff.rst), unless a figure names another run.
+The figures below come from run r26's closing database: the release run, one ``make signoff`` call from an empty build
+folder, with its clean route and flavour ECO (runs/r26_signoff.rst), unless a figure names another run.
 That block is **not signed off** (see `Open items`_). Every timing figure rests on the fakeram macros' typical-only views, with a 10%
 derate on them, and every power and IR figure on their Liberty power, so all of these are estimates.
 
@@ -16,7 +16,7 @@ Hand-off views
 
 ``make handoff`` builds the views into build/handoff from the closing database (by default the final stage's
 ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``; ``CLOSING=...`` names another, such as an ECO's). It took
-13 minutes on two threads in run r25, nearly all of it in the six timing-model sessions, and a step runs again only
+11 minutes on two threads in run r26, nearly all of it in the six timing-model sessions, and a step runs again only
 when the content of its inputs changes. Dates are cleared from the GDS and the SPEF, so a rebuild from the same
 database is byte-equal. ``make views`` copies the LEF and the timing models into views/, where they are committed
 and where sign-off's rebuilt check compares them with a fresh build.
@@ -38,16 +38,17 @@ oba_MODE.sdc                The constraints of each mode as delivered: the commi
                             exception reason, and with each port budget's reference register written out
 =========================== =====================================================================================
 
-The models are written one corner per session, because with two corners loaded in one session the fast model can
-take the slow corner's clock-to-output times. They are written from each mode's SDC without set_driving_cell, so
-that no arc includes the delay of an assumed driver, and the writer drops the derates, so the SoC applies its own.
-The delivered SDCs keep set_driving_cell and set_load as the block was signed off against them (a BUFx4 and 10 fF
-at every port) and end by propagating every clock. They need no sign-off helper. The timing-model sessions, which read each mode's
-constraints without set_driving_cell on run r25's closing database and its SPEF, gave in func +29.9 ps of setup at
-the slow corner and +5.7 ps of hold at the fast corner (sign-off on the same database: +29.9 ps of setup at the slow
-corner and +5.7 ps of hold at the fast one). In shift they gave -12.7 ps of hold at the slow corner, where sign-off
-found -10.0 ps on the same scan input link (see `Open items`_). ``make docs`` regenerates the pin list and the exception table from the closing database and
-the constraints, and ``make docs-check`` fails when the committed pages differ from them.
+The models are written one corner per session, because with two corners loaded in one session the fast model can take
+the slow corner's clock-to-output times. They are written from each mode's SDC without set_driving_cell, so that no
+arc includes the delay of an assumed driver, and the writer drops the derates, so the SoC applies its own. The
+delivered SDCs keep set_driving_cell and set_load as the block was signed off against them (a BUFx4 and 10 fF at
+every port) and end by propagating every clock. They need no sign-off helper. The timing-model sessions, which read
+each mode's constraints without set_driving_cell on run r26's closing database and its SPEF, gave in func +34.2 ps of
+setup at the slow corner and +5.2 ps of hold at the fast corner (sign-off on the same database: +34.2 ps of setup at
+the slow corner and +5.2 ps of hold at the fast one). In shift they gave +12.4 ps of hold at the slow corner on the
+scan inputs, where sign-off found +16.8 ps on scan_in[49], the link that missed hold in run r25 (see `Open items`_).
+``make docs`` regenerates the pin list and the exception table from the closing database and the constraints, and
+``make docs-check`` fails when the committed pages differ from them.
 
 Clocks
 ------
@@ -60,29 +61,29 @@ capture pulses are taken from them.
 Each tree starts at its controller. Capture uses the functional trees, and in shift scan_clk passes all three
 controllers, so it reaches every scan flop through the three trees. The insertion delay below is the latest
 arrival at a register, and the skew the spread between registers, measured by scripts/clock_report.tcl on the
-closing database with extracted parasitics and 5% derate (run r25). The specification allows 350 ps and 80 ps;
+closing database with extracted parasitics and 5% derate (run r26). The specification allows 350 ps and 80 ps;
 the misses are open items.
 
 ========= ================ ====================== ======================
 Clock     Modes            Slow: insertion, skew  Fast: insertion, skew
 ========= ================ ====================== ======================
-clk_core  func, capture    539.7 ps, 73.9 ps      368.4 ps, 48.5 ps
-clk_fe    func, capture    314.8 ps, 33.2 ps      205.6 ps, 29.4 ps
-clk_reg   func, capture    438.9 ps, 38.8 ps      294.7 ps, 31.1 ps
-scan_clk  shift            577.2 ps, 93.3 ps      381.2 ps, 48.5 ps
+clk_core  func, capture    539.7 ps, 74.4 ps      368.9 ps, 49.5 ps
+clk_fe    func, capture    315.1 ps, 33.6 ps      206.0 ps, 28.8 ps
+clk_reg   func, capture    439.5 ps, 39.6 ps      295.0 ps, 31.4 ps
+scan_clk  shift            577.6 ps, 94.2 ps      381.8 ps, 49.5 ps
 ========= ================ ====================== ======================
 
 The timing models carry the insertion at each clock pin as a min and a max clock tree path, without derates. These
-are the rising-edge figures of the run r25 models, and the mean arrival at the registers that the model sessions
+are the rising-edge figures of the run r26 models, and the mean arrival at the registers that the model sessions
 report:
 
 ========= ====== ===================== ===================== ======================
 Clock     Mode   Slow: min, max        Fast: min, max        Mean arrival, slow/fast
 ========= ====== ===================== ===================== ======================
-clk_core  func   387.8 ps, 590.4 ps    271.3 ps, 404.1 ps    459.6 ps, 316.1 ps
-clk_fe    func   222.6 ps, 335.7 ps    142.1 ps, 230.3 ps    262.3 ps, 171.1 ps
-clk_reg   func   352.3 ps, 402.9 ps    236.0 ps, 274.1 ps    379.9 ps, 254.9 ps
-scan_clk  shift  407.6 ps, 544.6 ps    284.3 ps, 363.8 ps    488.3 ps, 329.0 ps
+clk_core  func   387.7 ps, 590.4 ps    271.1 ps, 404.1 ps    459.2 ps, 315.8 ps
+clk_fe    func   222.4 ps, 335.7 ps    142.0 ps, 230.3 ps    262.4 ps, 171.2 ps
+clk_reg   func   352.2 ps, 403.5 ps    235.9 ps, 274.4 ps    379.2 ps, 254.5 ps
+scan_clk  shift  407.4 ps, 543.6 ps    284.2 ps, 364.1 ps    488.0 ps, 328.7 ps
 ========= ====== ===================== ===================== ======================
 
 The max figure is the latest clock pin of any register, the controllers' own flops and the SRAMs included, which is
@@ -124,24 +125,24 @@ In shift every functional port and every scan port has 2 ns of input and output 
 resets, scan_en and test_capture_sel are bounded by one scan_clk period. In func test_mode is held at 0, and in
 capture test_mode at 1 and scan_en at 0.
 
-At the clock pins, the func models of run r25 give these figures (capture's port arcs are the same, outputs at 10
+At the clock pins, the func models of run r26 give these figures (capture's port arcs are the same, outputs at 10
 fF, no derates). A negative setup time means that the data may arrive after the clock edge at the pin, and the hold
 time says how long after that edge it must stay:
 
 =============================== ============================ ============================
 Ports                           Slow                         Fast
 =============================== ============================ ============================
-fe_valid, fe_data (clk_fe)      setup -43.4 ps, hold 158.3   setup -63.4 ps, hold 115.1
-res_tready (clk_core)           setup -154.0 ps, hold 354.2  setup -131.6 ps, hold 249.5
-reg_* inputs (clk_reg)          setup -132.2 ps, hold 272.7  setup -141.6 ps, hold 201.2
-res_* outputs (clk_core)        clock to output 702 to 821   clock to output 442 to 515
+fe_valid, fe_data (clk_fe)      setup -43.0 ps, hold 158.4   setup -63.2 ps, hold 115.7
+res_tready (clk_core)           setup -161.1 ps, hold 356.2  setup -135.8 ps, hold 249.0
+reg_* inputs (clk_reg)          setup -130.6 ps, hold 271.6  setup -138.9 ps, hold 200.2
+res_* outputs (clk_core)        clock to output 702 to 821   clock to output 443 to 515
 reg_ack, reg_rdata (clk_reg)    clock to output 538 to 617   clock to output 334 to 379
-scan_out (its chain's clock)    clock to output 499 to 702   clock to output 332 to 481
+scan_out (its chain's clock)    clock to output 499 to 704   clock to output 332 to 483
 =============================== ============================ ============================
 
 All figures are in ps, the worst over each group's pins and edges. In the shift models scan_in has a setup of
--243.4 ps and a hold of 429.6 ps against scan_clk at the slow corner (-148.2 and 278.9 ps fast), and scan_out a
-clock to output of 645 to 882 ps (406 to 612 ps fast).
+-220.2 ps and a hold of 402.8 ps against scan_clk at the slow corner (-144.8 and 265.8 ps fast), and scan_out a
+clock to output of 645 to 850 ps (406 to 588 ps fast).
 
 The front end has no back-pressure. The stream may be held off for any time: analysis stalls, and occupancy records
 that find no room are dropped and counted.
@@ -202,21 +203,21 @@ VSS   x = 48.637 + 50 i (i = 0 to 5), y = 11.805, 61.805, 111.805,     24
       161.805
 ===== ================================================================ ===========
 
-With these feeds the static drop of run r25 is 1.95% (13.6 mV) on VDD and 2.71% (19.0 mV) on VSS, against 3% (21 mV at the typical
-corner), worst on VSS at the error-sum memory in the east column (estimates: the check counts the 18 SRAMs at their
-Liberty power on the workload plus the 1.5 mW each that the specification takes). The SoC's own drop comes on top of
-the block's, so the SoC must share the limit between the two levels.
+With these feeds the static drop of run r26 is 1.95% (13.7 mV) on VDD and 2.71% (19.0 mV) on VSS, against 3% (21 mV
+at the typical corner), worst on VSS at a clock buffer just west of the modem table in the east column (estimates:
+the check counts the 18 SRAMs at their Liberty power on the workload plus the 1.5 mW each that the specification
+takes). The SoC's own drop comes on top of the block's, so the SoC must share the limit between the two levels.
 
 Power on the bench's workload at the typical corner is 116.3 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
 SRAM that sign-off adds to Liberty's figure; clock network 22.9 mW, registers 12.3 mW, logic 2.2 mW, leakage 2.7
 mW), an estimate for the same reason. The models give the leakage at their corner, 4.74 mW at the slow corner and
-2.52 mW at the fast one, and an area of 33,709 um2 (cells and macros; run r25).
+2.52 mW at the fast one, and an area of 33,713 um2 (cells and macros; run r26).
 
 Test
 ----
 
 test_mode is 1 in every test mode and 0 in functional operation. There are 52 scan chains, between scan_in[k] and
-scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r25):
+scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r26):
 
 ========= ======= =========================================================== ========== ======
 Domain    Chains  Chains (k)                                                  Flops each Flops
@@ -259,33 +260,37 @@ test_capture_sel names then opens its gate, for exactly two functional cycles, a
 rises. Only one domain is pulsed in a capture, so no path launched in one domain is captured in another, and the
 SoC's test constraints must keep the same exclusion. The pulse simulation of the three controllers (tests/pulse)
 shows exactly two pulses at the selected controller and none at the others in all 192 captures of its run, at 48
-phase offsets, with no pulse narrower than half a period (PULSE PASS, run r25). Sign-off's crossings rule does not
+phase offsets, with no pulse narrower than half a period (PULSE PASS, run r26). Sign-off's crossings rule does not
 accept a logically exclusive group without a shared clock mux, so that item stands open as a fault of the tool with
 the simulation in its place (see below).
 
 Open items
 ----------
 
-Run r25's sign-off of this database failed on its shift hold miss below, on a pending row that it no longer needed
-(the slew pin of run r24 passes now) and on its rebuilt check, which still compared run r24's views; the views in
-views/ are this database's, and the release run on them passes rebuilt. Each item below stands in the pending list
-with its figure. The SoC should plan with these figures.
+Run r26's sign-off of this database failed its slack check only on the two pending rows of run r25's shift hold
+link, which had nothing left to cover, and its rebuilt check, which still compared run r25's views. Every slack item
+of every mode and corner passed. Those rows are taken out, and the views in views/ are this database's. The release
+run on this database at commit 302be2f gave ``SIGNOFF FAIL oba (not signed off)``, with 30 checks passed, rebuilt
+included, and only the constrained check failed, on the capture crossings tool item below. Frozen, antenna and
+levels do not apply to this block.
+
+Run r25 missed hold in shift by 10.0 ps at the slow corner, from scan_in[49] into the first flop of chain 49. Run r26
+closed it by giving scan_in the functional inputs' 15 ps hold margin in the flow's constraints, and that link now
+has +16.8 ps at the slow corner and +14.1 ps at the typical one. The clock and crossings items below stand in the
+pending list with their figures. The SoC should plan with these figures.
 
 ============================== =========================================================================================
-Item                           Figure (run r25) and state
+Item                           Figure (run r26) and state
 ============================== =========================================================================================
-Clock insertion and skew       clk_core 539.7 ps, clk_reg 438.9 ps and scan_clk in shift 577.2 ps of insertion at the
-                               slow corner against 350 ps; skew 93.3 ps in shift at the slow corner against 80 ps (see
-                               `Clocks`_)
-Shift hold                     scan_in[49] into the first flop of chain 49 misses hold by 10.0 ps at the slow corner
-                               and 3.6 ps at the typical one (+2.2 ps fast), against the 0 ns minimum input delay
-                               that shift allows the tester; the next rebuild repairs the link with margin
-Capture crossings              Sign-off's rule rejects the one logically exclusive group (tool item); the pulse
-                               simulation stands in
-Size                           103,982 standard cells on the routed block, about twice the planned 50,000
+Clock insertion and skew       clk_core 539.7 ps, clk_reg 439.5 ps and scan_clk in shift 577.6 ps of insertion at the
+                               slow corner against 350 ps, and clk_core 368.9 ps and scan_clk 381.8 ps at the fast
+                               corner. Skew is 94.2 ps in shift at the slow corner against 80 ps (see `Clocks`_).
+Capture crossings              Sign-off's rule rejects the one logically exclusive group (tool item). It was tried again
+                               in run r26 and in its release run and still fails there. The pulse simulation stands in.
+Size                           104,038 standard cells on the routed block, about twice the planned 50,000
 ============================== =========================================================================================
 
-Setup passes in every mode and at every corner (+29.9 ps at the slow corner), and hold in func and capture (+5.7 ps
+Setup and hold pass in every mode and at every corner (worst setup +34.2 ps at the slow corner, worst hold +5.2 ps
 at the fast corner), all estimates. The README also lists these known weaknesses, which the SoC should know of:
 
 - With the DECIDE floor at its reset value of 0, a clean 4096-QAM minislot is graded order 0 about half the time, so
