@@ -1,10 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Runs repeat exactly only at a fixed thread count: the stages up to placement
-# run on 4 threads, the final stages on 8, and the clock tree, global routing
-# and detailed routing, which run alone and are most of the run, on 14.
+# run on 4 threads, the final stages on 8, the clock tree and global routing,
+# which run alone, on 14, and detailed routing on 12. On 14 threads detailed
+# routing peaked at 44 to 45 GB of the machine's 47 (runs r22 to r26), which
+# left no room for a testbench build beside it.
 NUM_CORES ?= 4
 LATE_CORES ?= 14
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 12
 FINAL_CORES ?= 8
 # From the clock tree on, detailed placement keeps one site free on each side
 # of every cell for M1 pin access (run r09's detailed routing left most of its

@@ -36,6 +36,7 @@
     "rtl/oba_reg_port.sv",
     "rtl/oba_reset_sync.sv",
     "rtl/oba_result_stream.sv",
+    "rtl/oba_scan_enable.sv",
     "rtl/oba_slicer.sv",
     "rtl/oba_sram_128x64.sv",
     "rtl/oba_sram_256x128.sv",

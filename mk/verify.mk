@@ -5,7 +5,8 @@ BENCH_DIR = build/bench
 FLOW_HOME ?= /opt/orfs/flow
 STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS = tests/pulse/cells/AO22x1_ASAP7_75t_SL.v tests/pulse/cells/ICGx2_ASAP7_75t_SL.v \
-	$(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	$(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 CLK_CORE_NS = 0.888889

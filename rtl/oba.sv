@@ -36,6 +36,16 @@ module oba
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // Scan enable for the flops and clock gates that the flow adds. It is low whenever test_mode is low, so that a
+  // static scan_en does nothing in functional operation.
+  logic scan_enable;
+
+  oba_scan_enable u_scan_enable (
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_enable (scan_enable)
+  );
+
   // clock controllers
   logic core_clock;
   logic fe_clock;
@@ -370,6 +380,8 @@ module oba
   logic [63:0] modem_read_data;
   logic [31:0] analysed_count;
   logic [31:0] burst_count;
+  logic        window_sent;
+  logic        burst_sent;
 
   oba_analysis u_analysis (
     .clk               (core_clock),
@@ -404,6 +416,8 @@ module oba
     .modem_write_data  (modem_write_data),
     .modem_done        (modem_done),
     .modem_read_data   (modem_read_data),
+    .window_sent       (window_sent),
+    .burst_sent        (burst_sent),
     .analysed_count    (analysed_count),
     .burst_count       (burst_count)
   );
@@ -423,7 +437,9 @@ module oba
     .res_tdata         (res_tdata),
     .res_tvalid        (res_tvalid),
     .res_tlast         (res_tlast),
-    .res_tready        (res_tready)
+    .res_tready        (res_tready),
+    .window_sent       (window_sent),
+    .burst_sent        (burst_sent)
   );
 
   // register access to clk_fe

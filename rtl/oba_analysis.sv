@@ -51,6 +51,8 @@ module oba_analysis
   output logic [63:0]           modem_read_data,
 
   // counters
+  input  logic                  window_sent,
+  input  logic                  burst_sent,
   output logic [31:0]           analysed_count,
   output logic [31:0]           burst_count
 );
@@ -361,8 +363,6 @@ module oba_analysis
   // record output: a burst record's two words leave back to back
   logic       output_free;
   logic       second_word;
-  logic       output_burst;
-  logic       output_window;
   logic [7:0] bursts_sent;
 
   assign output_free = !stream_valid || stream_ready;
@@ -381,8 +381,6 @@ module oba_analysis
 
   always_ff @(posedge clk) begin
     if (output_free) begin
-      output_burst <= second_word;
-      output_window <= window_send;
       if (second_word) begin
         stream_data <= {8'd0, record_shape, record_slope, record_power};
         stream_last <= 1'b1;
@@ -407,28 +405,16 @@ module oba_analysis
     end
   end
 
-  // Counters, one cycle after the record's last word. Each counts in 16-bit halves; the upper half
-  // steps with a flag that is set while the lower half is all ones.
-  logic        count_analysed;
-  logic        count_burst;
+  // Counters, a cycle after the stream reports a record's last word moved at the pins. Each counts in 16-bit
+  // halves; the upper half steps with a flag that is set while the lower half is all ones.
   logic        analysed_full;
   logic        burst_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_analysed <= 1'b0;
-      count_burst <= 1'b0;
-    end else begin
-      count_analysed <= stream_valid && stream_ready && stream_last && output_window;
-      count_burst <= stream_valid && stream_ready && stream_last && output_burst;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       analysed_count <= '0;
       analysed_full <= 1'b0;
-    end else if (count_analysed) begin
+    end else if (window_sent) begin
       analysed_count[15:0] <= analysed_count[15:0] + 16'd1;
       analysed_count[31:16] <= analysed_count[31:16] + 16'(analysed_full);
       analysed_full <= (analysed_count[15:0] == 16'hfffe);
@@ -439,7 +425,7 @@ module oba_analysis
     if (!rst_n) begin
       burst_count <= '0;
       burst_full <= 1'b0;
-    end else if (count_burst) begin
+    end else if (burst_sent) begin
       burst_count[15:0] <= burst_count[15:0] + 16'd1;
       burst_count[31:16] <= burst_count[31:16] + 16'(burst_full);
       burst_full <= (burst_count[15:0] == 16'hfffe);

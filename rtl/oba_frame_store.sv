@@ -1,6 +1,8 @@
 // Frame store: two banks of four 256 x 128 macros, each holding one window frame for analysis.
 // A bank is reserved through the claim/busy handshake with ingest, filled from the window FIFO two words to a bank word
 // after its header, given its occupancy map by a matching occupancy event, and handed to analysis oldest first.
+// A bank whose frame can no longer complete (an end word or a later header while it fills, a FIFO flush) or whose
+// map can no longer come (a restart event of its channel, a FIFO flush while it waits) is discarded and counted.
 // Three read ports share the analysed bank with fixed priority; data goes from the macro into a flop, then through
 // the four-macro bank mux into a flop, and is valid three cycles after the grant.
 module oba_frame_store
@@ -45,6 +47,7 @@ module oba_frame_store
   logic [1:0]   doomed;
   logic [1:0]   has_map_next;
   logic [1:0]   doomed_next;
+  logic         fill_bank;
 
   // the window FIFO is always drained; words for no filling bank are dropped
   assign fifo_ready = 1'b1;
@@ -64,26 +67,31 @@ module oba_frame_store
 
   // window FIFO words
   logic       is_header;
+  logic       is_end;
   logic       header_take;
+  logic       end_take;
   logic       data_take;
   logic       header_bank;
   logic [1:0] header_accept;
 
   assign is_header = fifo_data[63] && fifo_data[31];
+  assign is_end = fifo_data[63] && !fifo_data[31];
   assign header_take = fifo_valid && is_header && !fifo_flush;
-  assign data_take = fifo_valid && !is_header && !fifo_flush;
+  assign end_take = fifo_valid && is_end && !fifo_flush;
+  assign data_take = fifo_valid && !fifo_data[63] && !fifo_flush;
   assign header_bank = fifo_data[44];
 
-  // A header may overtake its claim through the FIFO's bypass, so it also takes a free bank that is not held.
+  // A header may overtake its claim through the FIFO's bypass, so it also takes a free bank that is not held. A header
+  // that names the filling bank is a new frame that took the bank of a capture that ended incomplete.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       header_accept[b] = header_take && header_bank == 1'(b)
-                         && (state[b] == RESERVED || (state[b] == FREE && !bank_busy[b]));
+                         && (state[b] == RESERVED || (state[b] == FREE && !bank_busy[b])
+                             || (state[b] == FILLING && fill_bank == 1'(b)));
     end
   end
 
   // fill position of the one filling bank
-  logic        fill_bank;
   logic [11:0] fill_count;
   logic [15:0] fill_target;
   logic        fill_last;
@@ -323,7 +331,9 @@ module oba_frame_store
           end
         end
         FILLING: begin
-          if (fifo_flush || header_take || (first_bad && fill_bank == 1'(b))) begin
+          if (header_accept[b]) begin
+            partial_discard[b] = 1'b1;
+          end else if (fifo_flush || header_take || end_take || (first_bad && fill_bank == 1'(b))) begin
             state_next[b] = FREE;
             partial_discard[b] = 1'b1;
           end else if (fill_complete && fill_bank == 1'(b)) begin
@@ -338,7 +348,7 @@ module oba_frame_store
           end
         end
         WAITING: begin
-          if (doomed_next[b]) begin
+          if (doomed_next[b] || fifo_flush) begin
             state_next[b] = FREE;
             orphan_discard[b] = 1'b1;
           end else if (has_map_next[b]) begin

@@ -67,7 +67,9 @@ module oba_ingest_decode
 
   assign old_settings = settings[channel];
   assign new_settings = config_in.channels[channel];
-  assign restart_now = new_settings.enable && (new_settings != old_settings);
+  // A change to disabled restarts the channel too, so that its marker tells clk_core that the frame before it will
+  // never get its records.
+  assign restart_now = new_settings != old_settings;
   assign ended_short = ({1'b0, symbol_number[channel]} + 7'd1) < {1'b0, old_settings.symbols};
 
   // symbol mark: symbol number and pilot phase

@@ -1,7 +1,9 @@
 // Window capture and bank claims.
 // At a frame mark of the window channel the settings are clamped to the channel and a free bank is claimed, or the
 // frame is skipped and counted. The claim rises two stages ahead of the header word so that clk_core sees it first.
-// The header is followed by the entries of minislots a to a + w - 1 of symbols 0 to Kc - 1, two to a word.
+// The header is followed by the entries of minislots a to a + w - 1 of symbols 0 to Kc - 1, two to a word. A capture
+// ends at its channel's next frame mark: with no new capture there, an end word follows, and a new frame of the
+// channel that finds no free bank takes the bank of a capture that ended incomplete.
 module oba_ingest_window
   import oba_pkg::*;
   import oba_ingest_pkg::*;
@@ -28,6 +30,13 @@ module oba_ingest_window
 
   localparam logic [63:0][6:0] SYMBOL_LIMIT = symbol_limits();
 
+  // running capture and header stage, declared ahead of the request logic that reads them
+  logic       capturing;
+  logic [2:0] capture_channel;
+  logic       capture_bank;
+  logic       capture_complete;
+  logic       header_go;
+
   // window request and clamping
   logic [6:0] requested_count;
   logic [7:0] room;
@@ -47,6 +56,17 @@ module oba_ingest_window
   assign grant = request && (free != 2'b00);
   assign chosen_bank = !free[0];
 
+  // A frame of the running capture's channel with no free bank may take the capture's bank. Whether the capture is
+  // incomplete is known only at the header stage, once its last words are in, and a header of another frame in
+  // between ends the capture, so it cancels the request.
+  logic reuse_request;
+  logic reuse_go;
+  logic skip_now;
+  logic skip_late;
+
+  assign reuse_request = request && !grant && capturing && (frame_event.channel == capture_channel) && !header_go;
+  assign skip_now = request && !grant && !reuse_request;
+
   // bank claims, lowered once clk_core shows the bank busy
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
@@ -63,13 +83,14 @@ module oba_ingest_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skipped_count <= '0;
-    end else if (request && !grant) begin
-      skipped_count <= skipped_count + 32'd1;
+    end else begin
+      skipped_count <= skipped_count + 32'(skip_now) + 32'(skip_late);
     end
   end
 
   // clamped settings
   logic       setup_go;
+  logic       setup_reuse;
   logic       setup_bank;
   logic [2:0] setup_channel;
   logic [7:0] setup_start;
@@ -82,10 +103,12 @@ module oba_ingest_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup_go <= 1'b0;
+      setup_reuse <= 1'b0;
     end else begin
       setup_go <= grant;
+      setup_reuse <= reuse_request;
     end
-    setup_bank <= chosen_bank;
+    setup_bank <= reuse_request ? capture_bank : chosen_bank;
     setup_channel <= frame_event.channel;
     setup_start <= frame_event.window.start;
     setup_count <= clamped_count;
@@ -102,23 +125,30 @@ module oba_ingest_window
   assign symbol_limit = SYMBOL_LIMIT[setup_count[5:0] - 6'd1] >> setup_wide;
   assign frame_symbols = ({1'b0, setup_symbols} > symbol_limit) ? symbol_limit[5:0] : setup_symbols;
 
-  logic        header_go;
+  logic        header_granted;
+  logic        header_reuse;
   logic [63:0] header;
   logic [2:0]  header_channel;
   logic [7:0]  header_start;
   logic [8:0]  header_end;
+  logic [6:0]  header_count;
   logic [5:0]  header_symbols;
+  logic        header_wide;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_go <= 1'b0;
+      header_granted <= 1'b0;
+      header_reuse <= 1'b0;
     end else begin
-      header_go <= setup_go;
+      header_granted <= setup_go;
+      header_reuse <= setup_reuse && !header_go;
     end
     header_channel <= setup_channel;
     header_start <= setup_start;
     header_end <= {1'b0, setup_start} + {2'd0, setup_count};
+    header_count <= setup_count;
     header_symbols <= frame_symbols;
+    header_wide <= setup_wide;
     header[2:0] <= setup_channel;
     header[10:3] <= setup_start;
     header[17:11] <= setup_count;
@@ -133,9 +163,13 @@ module oba_ingest_window
     header[63] <= 1'b1;
   end
 
+  assign reuse_go = header_reuse && capturing && !capture_complete;
+  assign skip_late = header_reuse && !reuse_go;
+  assign header_go = header_granted || reuse_go;
+
   // capture, with the settings of a frame that starts at this word taking effect at once
-  logic       capturing;
-  logic [2:0] capture_channel;
+  logic [6:0] capture_count;
+  logic       capture_wide;
   logic [7:0] capture_start;
   logic [8:0] capture_end;
   logic [5:0] capture_symbols;
@@ -150,6 +184,7 @@ module oba_ingest_window
   logic       half;
   logic [31:0] low_entry;
   logic       frame_ends;
+  logic       end_go;
 
   assign active = header_go || (capturing && !frame_ends);
   assign active_channel = header_go ? header_channel : capture_channel;
@@ -182,21 +217,50 @@ module oba_ingest_window
       capture_channel <= header_channel;
       capture_start <= header_start;
       capture_end <= header_end;
+      capture_count <= header_count;
       capture_symbols <= header_symbols;
+      capture_wide <= header_wide;
+      capture_bank <= header[44];
     end
     if (entry_valid) begin
       low_entry <= entry;
     end
   end
 
-  // window FIFO word: a header, or a pair of entries
+  // Entries against Ne = w x Kc x W. Ne is at least 8, so the target minus one is ready, two cycles after the
+  // header, before the count can reach it.
+  logic [12:0] capture_entries;
+  logic [9:0]  capture_product;
+  logic [12:0] capture_target_less_one;
+
+  always_ff @(posedge clk) begin
+    capture_product <= 10'(capture_count) * 10'(capture_symbols);
+    capture_target_less_one <= (capture_wide ? {capture_product[8:0], 4'd0} : {capture_product, 3'd0}) - 13'd1;
+    if (header_go) begin
+      capture_entries <= 13'(entry_valid);
+      capture_complete <= 1'b0;
+    end else if (entry_valid) begin
+      capture_entries <= capture_entries + 13'd1;
+      capture_complete <= capture_entries == capture_target_less_one;
+    end
+  end
+
+  // window FIFO word: a header, an end word, or a pair of entries
+  assign end_go = frame_ends && !header_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_write <= 1'b0;
     end else begin
-      window_write <= !window_flush && (header_go || (entry_valid && half && !header_go));
+      window_write <= !window_flush && (header_go || end_go || (entry_valid && half && !header_go));
     end
-    window_data <= header_go ? header : {entry, low_entry};
+    if (header_go) begin
+      window_data <= header;
+    end else if (end_go) begin
+      window_data <= {1'b1, 63'd0};
+    end else begin
+      window_data <= {entry, low_entry};
+    end
   end
 
   always_ff @(posedge clk) begin

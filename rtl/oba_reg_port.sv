@@ -51,6 +51,9 @@ module oba_reg_port
   logic        ack_delayed;
   logic [1:0]  settle;
   logic        settled;
+  logic [1:0]  reset_age;
+  logic        port_rst_n;
+  logic        file_rst_n;
 
   // synchronized levels from the domains
   logic [2:0] fe_levels;
@@ -110,9 +113,23 @@ module oba_reg_port
   logic        remote_idle;
   logic        remote_ack_seen;
 
+  // Reset staging. A load that is in flight when the reset comes may still be copying the register file in the other
+  // domain, up to about 1.5 clk_reg cycles after its request rose, so the file and generation are reset two cycles
+  // after the port. The port stays in reset until the file has been reset, even after a shorter reset pulse.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (reset_age[0] && !reset_age[1])) begin
+      reset_age <= {reset_age[0], 1'b1};
+    end else begin
+      reset_age <= 2'b00;
+    end
+  end
+
+  assign port_rst_n = rst_n && !reset_age[0];
+  assign file_rst_n = !reset_age[1];
+
   // port inputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       request <= 1'b0;
     end else begin
       request <= reg_req;
@@ -131,7 +148,7 @@ module oba_reg_port
     .RESET_VALUE (3'b000)
   ) u_fe_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_rst_n),
     .d     ({fe_remote_ack, fe_reload, fe_load_ack}),
     .q     (fe_levels)
   );
@@ -141,7 +158,7 @@ module oba_reg_port
     .RESET_VALUE (3'b000)
   ) u_core_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_rst_n),
     .d     ({core_remote_ack, core_reload, core_load_ack}),
     .q     (core_levels)
   );
@@ -155,7 +172,7 @@ module oba_reg_port
 
   // Synchronizer outputs show reset values for two cycles after reset, so no handshake starts before then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       settle <= '0;
     end else begin
       settle <= {settle[0], 1'b1};
@@ -229,14 +246,18 @@ module oba_reg_port
                              && state != COMMIT_LOAD;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!file_rst_n) begin
+      generation <= CORE_CONFIG_RESET.generation;
+    end else if (commit_start) begin
+      generation <= generation + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       fe_load_req <= 1'b0;
       core_load_req <= 1'b0;
-      generation <= CORE_CONFIG_RESET.generation;
     end else begin
-      if (commit_start) begin
-        generation <= generation + 4'd1;
-      end
       if (fe_load_req && fe_ack_seen) begin
         fe_load_req <= 1'b0;
       end else if (commit_start || fe_reload_start) begin
@@ -257,7 +278,7 @@ module oba_reg_port
 
   // request sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       state <= IDLE;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
@@ -344,7 +365,7 @@ module oba_reg_port
   assign file_write = (take && write && is_config && !load_busy) || (state == CONFIG_WAIT && !load_busy);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!file_rst_n) begin
       window <= FE_CONFIG_RESET.window;
       channels <= FE_CONFIG_RESET.channels;
       factor <= CORE_CONFIG_RESET.factor;

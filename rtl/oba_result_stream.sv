@@ -1,5 +1,6 @@
 // Result stream: record-level round robin between occupancy and analysis records, with a skid buffer behind
-// res_tready so that every stream output comes straight from a flop.
+// res_tready so that every stream output comes straight from a flop. Window and burst records are reported as sent
+// when their last word moves at the pins, for the ANALYSED and BURSTS counters.
 module oba_result_stream (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +15,9 @@ module oba_result_stream (
   output logic [63:0] res_tdata,
   output logic        res_tvalid,
   output logic        res_tlast,
-  input  logic        res_tready
+  input  logic        res_tready,
+  output logic        window_sent,
+  output logic        burst_sent
 );
 
   logic        locked;
@@ -99,6 +102,35 @@ module oba_result_stream (
     if (!output_free && word_take) begin
       skid_data <= word_data;
       skid_last <= word_last;
+    end
+  end
+
+  // records leaving at the pins, typed by the first word's top four bits (2 burst, 3 window)
+  logic       pin_move;
+  logic       record_open;
+  logic [3:0] record_kind;
+  logic [3:0] moving_kind;
+
+  assign pin_move = res_tvalid && res_tready;
+  assign moving_kind = record_open ? record_kind : res_tdata[63:60];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_open <= 1'b0;
+      window_sent <= 1'b0;
+      burst_sent <= 1'b0;
+    end else begin
+      if (pin_move) begin
+        record_open <= !res_tlast;
+      end
+      window_sent <= pin_move && res_tlast && moving_kind == 4'd3;
+      burst_sent <= pin_move && res_tlast && moving_kind == 4'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_move && !record_open) begin
+      record_kind <= res_tdata[63:60];
     end
   end
 

@@ -28,10 +28,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 # scan chains
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location in the flow's clock tree step; the RTL ties scan_out low"
+reason = "the chains are stitched by location in the flow's clock tree step; the RTL ties scan_out low. Functional operation is test_mode 0, with scan_en free: the scan flops' SE and the clock gates' test enables follow test_mode and scan_en"
 
 # netlist structure
 [[allow]]

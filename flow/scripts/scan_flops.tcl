@@ -1,13 +1,14 @@
 # Scan flops in place of plain flops
 # scan_replace stops on ASAP7, so each plain flop is rebuilt as its scan twin
 # under the same name: DFFHQNxN becomes SDFHxN and DFFLQNxN SDFLxN, both with
-# an inverted output, so D and QN keep their nets. SE follows scan_en. Until
+# an inverted output, so D and QN keep their nets. SE follows the scan enable
+# cell, which qualifies scan_en with test_mode. Until
 # the chains are stitched, SI takes the flop's own QN, which loads each QN as a
 # chain will. The clock controllers' registers and every flop with an
 # asynchronous reset stay as they are.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[[$block findInst u_scan_enable.u_cell] findITerm Y] getNet]
 
 set swapped 0
 set kept {}

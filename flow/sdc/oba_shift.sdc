@@ -29,7 +29,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # The three controllers pass scan_clk, and every scan flop takes its scan
 # input. scan_en is held at the scan flops' SE pins, not at the port: OpenSTA
 # passes no rising edge through a clock gate whose SE input is a constant 1,
-# and the design's clock gates and the controllers' gates take scan_en on SE,
+# and the design's clock gates and the controllers' gates take scan_en on SE
+# (the design's gates through the test_mode qualification),
 # so a constant at the port left every register untimed in this mode (run
 # r11: no scan path reached the timing reports, and scan_out was an
 # unconstrained endpoint). Each gate passes scan_clk while its SE is high.
