@@ -95,7 +95,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=grants +case=grants",
+      "+test=grants +case=grants +scan_en=1",
       "+test=load30 +case=load30",
       "+test=load70 +case=load70",
       "+test=reset_fe +case=reset_fe",

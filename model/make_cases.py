@@ -19,6 +19,7 @@ TRAFFIC_START = 1600
 
 WRITE, READ, READ_IGNORE = 1, 2, 3
 RESET_FE, RESET_CORE, RESET_REG, TREADY_LOW, TREADY_RANDOM, ACCESS_AFTER_RESET, STALLED_RESET = 1, 2, 3, 4, 5, 6, 7
+HOLD_RECORD = 8
 
 
 @dataclass
@@ -128,6 +129,16 @@ class Stimulus:
     def close(self, channel, config):
         """One word of the next symbol, which closes the last open segment."""
         self.symbol(channel, config, 1, {}, frame_mark=False, below=0, stop=1, gap=False)
+
+    def frame(self, channel, config, plan, symbols=None, cut=None):
+        """Sends the next frame of one channel; cut = (symbol, words) stops that symbol's run after so many words."""
+        index = self.frame_index.get(channel, 0) + 1
+        self.frame_index[channel] = index
+        for s in range(config.symbols if symbols is None else symbols):
+            self.starts[(channel, index, s)] = self.cycle
+            stop = cut[1] if cut is not None and cut[0] == s else None
+            self.symbol(channel, config, s, plan, stop=stop)
+        return index
 
 
 class Registers:
@@ -582,6 +593,136 @@ def reset_reg():
     return fill_modems(case, modems, chooser)
 
 
+# Three small channels side by side for the restart and bank-release rules: after a channel that holds a waiting
+# bank is disabled, and after a capture that ends short, spaced window frames must all be analysed again
+SWITCH_CHANNELS = {c: ChannelConfig(enable=1, first=64 * c, wide=0, minislots=8, symbols=6, pilot_mask=0x11,
+                                    pilot_period=1) for c in range(3)}
+SWITCH_WINDOW = WindowConfig(enable=1, channel=0, start=0, count=8)
+SWITCH_SPACING = 20000
+SWITCH_COUNTERS = (model.REG_CAPTURED, model.REG_SKIPPED, model.REG_PARTIAL, model.REG_ORPHANED, model.REG_ANALYSED)
+
+
+def switch_plan(channel):
+    plan = {}
+    burst(plan, 0, 2, 4, 2000, phase=0.3 + channel)
+    burst(plan, 3, 2, 2, 1800, phase=-0.7, slope=0.02)
+    burst(plan, 5, 1, 6, 2400, phase=1.4)
+    burst(plan, 6, 2, 3, 1700, phase=2.1 - channel)
+    return plan
+
+
+def read_counters(case, at):
+    for address in SWITCH_COUNTERS:
+        case.registers.read(address, at=at)
+    return len(case.registers.ops) - len(SWITCH_COUNTERS)
+
+
+def switch_setup(case, channels):
+    """The three-channel settings with the window on channel 0, written after the case's earlier traffic."""
+    stimulus, registers = case.stimulus, case.registers
+    stimulus.idle(2000)
+    at = stimulus.cycle
+    for c in channels:
+        registers.channel(c, SWITCH_CHANNELS[c], at=at)
+    registers.detect(0x40, 0x00, 0, at=at)
+    registers.write(model.REG_DECIDE, 512 | 384 << 16, at=at)
+    registers.window(SWITCH_WINDOW, at=at)
+    registers.commit(at=at)
+    stimulus.idle(3000)
+
+
+def switch_away(case, channel, window=None):
+    """Disables a channel and moves the window, if given, a little after the channel's last frame, and sends the
+    frame mark that takes the change once the pause after that frame has passed. Returns the first of the counter
+    reads that follow."""
+    stimulus, registers = case.stimulus, case.registers
+    at = stimulus.cycle + 1000
+    registers.write(model.REG_GEOMETRY + 4 * channel,
+                    model.geometry_value(replace(SWITCH_CHANNELS[channel], enable=0)), at=at)
+    if window is not None:
+        registers.window(window, at=at)
+    registers.commit(at=at)
+    stimulus.idle(SWITCH_SPACING)
+    stimulus.frame(channel, replace(SWITCH_CHANNELS[channel], enable=0), {}, symbols=1)
+    stimulus.idle(3000)
+    return read_counters(case, stimulus.cycle - 1500)
+
+
+def spaced_frames(case, channel, count, closing_symbols=1):
+    """Frames of one channel, each followed by a pause long enough for a bank's analysis, then one more frame,
+    whose first symbol brings the last spaced frame's occupancy."""
+    stimulus = case.stimulus
+    config = SWITCH_CHANNELS[channel]
+    for n in range(count):
+        stimulus.frame(channel, config, switch_plan(channel))
+        stimulus.idle(SWITCH_SPACING)
+    stimulus.frame(channel, config, switch_plan(channel), symbols=closing_symbols)
+    stimulus.close(channel, config)
+
+
+def counter_reads(case, first):
+    """The values that the model expects for one group of counter reads, which must all be checked."""
+    expected = case.model.register_expectations()[first:first + len(SWITCH_COUNTERS)]
+    if None in expected:
+        raise ValueError(f"case {case.name}: counter reads from operation {first} are not checked: {expected}")
+    return dict(zip((model.COUNTERS[address] for address in SWITCH_COUNTERS), expected))
+
+
+def expect_notes(case, *events):
+    notes = "\n".join(case.model.notes)
+    for event in events:
+        assert event in notes, f"case {case.name}: the model has no '{event}'"
+
+
+def disabled_with_waiting_bank(case):
+    """Input A: channel 0 and then channel 1 are disabled while a bank holds their last frame, which waits for the
+    occupancy that only their next frame would bring. The disabling frame marks restart both channels, whose
+    markers discard both banks, so that channel 2's spaced frames are all captured and analysed. Returns the first
+    operation of each group of counter reads."""
+    stimulus = case.stimulus
+    switch_setup(case, (0, 1, 2))
+    for n in range(4):
+        stimulus.frame(0, SWITCH_CHANNELS[0], switch_plan(0))
+        if n < 3:
+            stimulus.idle(SWITCH_SPACING)
+    reads = [switch_away(case, 0, replace(SWITCH_WINDOW, channel=1))]
+    for n in range(3):
+        stimulus.frame(1, SWITCH_CHANNELS[1], switch_plan(1))
+    reads.append(switch_away(case, 1, replace(SWITCH_WINDOW, channel=2)))
+
+    # the capture of the last, one-symbol frame ends incomplete at the disabling frame mark, with an end word
+    spaced_frames(case, 2, 7)
+    reads.append(switch_away(case, 2))
+    return reads
+
+
+def short_capture_reuses_its_bank(case):
+    """Input B: channel 0 is disabled while a bank waits for its last frame's occupancy, then the third symbol of
+    channel 1's third frame is cut short inside the window. At the next frame mark no bank is free, so that frame
+    takes the incomplete capture's bank, and the six spaced frames that follow are all analysed. At last rst_fe_n
+    comes while the bank of the frame after them waits for its occupancy, which the flush discards. Returns the
+    first operation of each group of counter reads."""
+    stimulus = case.stimulus
+    switch_setup(case, (0, 1))
+    for n in range(4):
+        stimulus.frame(0, SWITCH_CHANNELS[0], switch_plan(0))
+        if n < 3:
+            stimulus.idle(SWITCH_SPACING)
+    reads = [switch_away(case, 0, replace(SWITCH_WINDOW, channel=1))]
+    for n in range(3):
+        stimulus.frame(1, SWITCH_CHANNELS[1], switch_plan(1), cut=(2, 20) if n == 2 else None)
+    spaced_frames(case, 1, 6, closing_symbols=SWITCH_CHANNELS[1].symbols)
+    reads.append(read_counters(case, stimulus.starts[(1, 4, 0)] + 8000))
+    stimulus.idle(SWITCH_SPACING // 4)
+    reads.append(read_counters(case, stimulus.cycle))
+    stimulus.idle(3000)
+    case.controls.append((stimulus.cycle, RESET_FE, 40))
+    stimulus.idle(3000)
+    reads.append(read_counters(case, stimulus.cycle))
+    stimulus.idle(3000)
+    return reads
+
+
 # configuration changes in mid-frame
 CONFIG_CHANNEL = ChannelConfig(enable=1, first=300, wide=1, minislots=48, symbols=6, pilot_mask=0x1111,
                                pilot_period=1, pilot_phase=0)
@@ -621,11 +762,18 @@ def config_case():
     for address in (model.REG_CAPTURED, model.REG_SKIPPED, model.REG_ORPHANED, model.REG_PARTIAL):
         registers.read(address, at=stimulus.starts[(0, 7, 0)] + 1500)
     registers.read(model.REG_STATUS, at=stimulus.starts[(0, 7, 0)] + 1500)
+    reads = disabled_with_waiting_bank(case)
 
     def chooser(log):
+        log = [entry for entry in log if entry[0].channel == 0 and entry[0].frame <= 7]
         return [signature_of(log[0], 0, 1), signature_of(log[1], 0, -1), signature_of(log[-1], 16, 0)]
 
-    return fill_modems(case, modems, chooser)
+    fill_modems(case, modems, chooser)
+    counts = [counter_reads(case, first) for first in reads]
+    expect_notes(case, "bank of ch0 frame 11: orphaned", "bank of ch1 frame 3: orphaned",
+                 "bank of ch2 frame 8: partial")
+    assert counts[2]["analysed"] - counts[1]["analysed"] == 6 and counts[2]["skipped"] == counts[1]["skipped"]
+    return case
 
 
 def config2():
@@ -665,11 +813,19 @@ def config2():
     case.registers.commit(at=change)
     case.registers.read(model.REG_STATUS, at=change + 1500)
     case.registers.read(model.REG_WINDOW, at=change + 1500)
+    reads = short_capture_reuses_its_bank(case)
 
     def chooser(log):
+        log = [entry for entry in log if entry[0].channel == 0 and entry[0].frame <= 6]
         return [signature_of(log[0], 0, 0), signature_of(log[-1], 0, 1)]
 
-    return fill_modems(case, modems, chooser)
+    fill_modems(case, modems, chooser)
+    counts = [counter_reads(case, first) for first in reads]
+    expect_notes(case, "bank of ch0 frame 10: orphaned", "channel 1 frame 4: takes the incomplete bank",
+                 "bank of ch1 frame 3: partial", "bank of ch1 frame 10: orphaned")
+    assert counts[2]["analysed"] - counts[1]["analysed"] == 6 and counts[2]["skipped"] == counts[0]["skipped"]
+    assert counts[3]["orphaned"] == counts[2]["orphaned"] + 1 and counts[3]["captured"] == 0
+    return case
 
 
 # tready low for 300 us of six-symbol frames
@@ -800,12 +956,75 @@ def regs():
     for address in (model.REG_CAPTURED, model.REG_PARTIAL, model.REG_ORPHANED, model.REG_ANALYSED):
         registers.read(address, at=stimulus.starts[(1, 4, 3)])
 
+    held = held_records(case)
+
     def chooser(log):
-        first = {entry[1]["first"] + entry[0].start: entry for entry in log if entry[0].frame == 2}
+        first = {entry[1]["first"] + entry[0].start: entry for entry in log
+                 if entry[0].channel == 1 and entry[0].frame == 2}
         return [signature_of(first[6], 0, 0), model.modem_entry(-9000, 0, [0, 0, 0, 0]),
                 signature_of(first[14], 16, 1), signature_of(first[24], 0, -1)]
 
-    return fill_modems(case, modems + late + cleared, chooser)
+    fill_modems(case, modems + late + cleared, chooser)
+    check_holds(case, held)
+    return case
+
+
+# Counters read while a record is held at the pins: the bench holds the first burst record of one bank, then the
+# window record of the next, and compares BURSTS and ANALYSED with the records that it saw leave
+HELD_CHANNEL = ChannelConfig(enable=1, first=0, wide=0, minislots=16, symbols=6, pilot_mask=0x11, pilot_period=1)
+HELD_WINDOW = WindowConfig(enable=1, channel=0, start=0, count=16)
+HELD_ORDERS = (2, 4, 6, 3, 5, 1, 8)
+HELD_SPACING = 8000
+
+
+def held_plan(frame):
+    plan = {}
+    for n, first in enumerate(range(0, HELD_CHANNEL.minislots, 3)):
+        order = HELD_ORDERS[(n + frame) % len(HELD_ORDERS)]
+        burst(plan, first, 1 if first == 15 else 2, order, 1600 + 150 * n, phase=0.5 * n - frame)
+    return plan
+
+
+def held_records(case):
+    """With DETECT at rank 0 the reference is the quietest minislot's bin, so the noise is kept low enough that
+    the quiet minislots stay under the threshold. Returns the holds by their cycle."""
+    stimulus, registers = case.stimulus, case.registers
+    stimulus.noise = 1.5
+    stimulus.idle(2000)
+    at = stimulus.cycle
+    registers.channel(0, HELD_CHANNEL, at=at)
+    registers.window(HELD_WINDOW, at=at)
+    registers.write(model.REG_DETECT, 0x18, at=at)
+    registers.write(model.REG_DECIDE, 512 | 384 << 16, at=at)
+    registers.commit(at=at)
+    stimulus.idle(3000)
+    holds = {}
+    for frame in range(1, 5):
+        if frame in (3, 4):
+            holds[stimulus.cycle] = 2 if frame == 3 else 3
+            case.controls.append((stimulus.cycle, HOLD_RECORD, holds[stimulus.cycle]))
+        stimulus.frame(0, HELD_CHANNEL, held_plan(frame))
+        stimulus.idle(HELD_SPACING)
+    stimulus.frame(0, HELD_CHANNEL, held_plan(5), symbols=1)
+    stimulus.close(0, HELD_CHANNEL)
+    stimulus.idle(HELD_SPACING)
+    registers.read(model.REG_BURSTS, at=stimulus.cycle)
+    registers.read(model.REG_ANALYSED, at=stimulus.cycle)
+    stimulus.idle(1000)
+    return holds
+
+
+def check_holds(case, holds):
+    """Each hold must meet a bank that sends the record type it waits for, while no register operation and no
+    second occupancy record can meet it."""
+    for t, kind in holds.items():
+        analysis = min((entry for entry in case.model.bank_log if entry[2][0] >= t), key=lambda entry: entry[2][0])
+        capture, occupied, start, end, analysed, bursts, optional = analysis
+        assert capture.channel == 0 and not optional and (bursts > 0 or kind == 3), f"hold at {t}: {capture}"
+        for op, issue, done, result in case.model.register_log:
+            assert done[1] < t or issue[0] > end[1], f"hold at {t} meets register operation {op}"
+        occupancy = [record for record in case.model.expected("occ") if t <= record.time <= end[1]]
+        assert len(occupancy) <= 1, f"hold at {t} meets {len(occupancy)} occupancy records"
 
 
 # stress: decisions, a slope and energies at their limits, a detector that falls behind, frame numbers past 255,

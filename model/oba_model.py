@@ -541,6 +541,10 @@ FLUSH_DELAY = (4.0, 120.0)
 # the engine until the stall ends.
 STALL_HELD_BURSTS = 4
 
+# Action 8 holds the next record of a given type at the pins while the bench reads two counters, for at most this
+# many clk_core cycles, which delays the analysis that sends it.
+HOLD_LIMIT = 600
+
 
 class AmbiguityError(Exception):
     """The outcome depends on timing that the specification leaves free."""
@@ -611,7 +615,6 @@ class Bank:
     doom: tuple = None
     free: tuple = (0.0, 0.0)
     free_floor: float = None
-    incomplete: bool = False
     touched: bool = False
     analysed: Capture = None
 
@@ -666,6 +669,7 @@ class BlockModel:
         # action 7 waits for a word held by res_tready low, which the case places at its cycle
         self.core_resets = [(t, arg * FE_PER_CORE) for t, action, arg in self.controls if action in (2, 7)]
         self.stalls = [(t, t + arg * FE_PER_CORE) for t, action, arg in self.controls if action == 4]
+        self.holds = [t for t, action, arg in self.controls if action == 8]
 
         # results
         self.records = []
@@ -901,16 +905,16 @@ class BlockModel:
 
     def frame_mark(self, channel, t):
         state = self.channels[channel]
+        running = state.capture
         if state.started:
             state.previous_short = state.symbols_seen < state.config.symbols
             state.previous_restart = state.restart
             state.previous_generation = state.generation
-            capture = state.capture
-            if capture is not None and len(capture.entries) < capture.size and capture.bank.capture is capture:
-                capture.bank.incomplete = True
         shadow = self.fe_shadow.at(t, lambda c: (c.generation, c.window, c.channels[channel]))
         settings = shadow.channels[channel]
-        restart = not state.started or settings != state.config
+
+        # the settings in use start from reset values, so a channel left at them never restarts
+        restart = settings != state.config
         state.frame = (state.frame + 1) & 255
         state.started = True
         state.config = settings
@@ -920,32 +924,61 @@ class BlockModel:
         state.symbols_seen = 1
         state.pointer = 0
         state.capture = None
-        if not settings.enable:
-            return
         if restart:
             self.detect(EnergyRecord(channel, 0, 0, state.frame, state.generation, marker=1, time=t))
 
         # window capture
         window = shadow.window
-        if not (window.enable and window.channel == channel) or window.start >= settings.minislots:
+        if not (settings.enable and window.enable and window.channel == channel) \
+                or window.start >= settings.minislots:
+            self.end_capture(running, t)
             return
         count = min(window.count, settings.minislots - window.start)
         if count == 0:
             raise AmbiguityError("window count 0")
         symbols = min(settings.symbols, BANK_ENTRIES // (count * settings.width))
         decision, bank = self.claim(t)
-        if decision == "no":
+        reusable = running is not None and len(running.entries) < running.size and running.bank.capture is running
+        if reusable and decision != "yes":
+            # With no bank surely free the frame takes the bank of the capture that ends incomplete here. Where a
+            # bank may be free, the frame takes that one instead and the incomplete bank is freed, so the other
+            # bank is only sure to be free once both could be.
+            if not running.certain:
+                raise AmbiguityError(f"channel {channel} frame {state.frame} may reuse a bank that may not be held")
+            if decision == "maybe":
+                bank.free = (bank.free[0], max(bank.free[1], t + WINDOW_DELAY[1] + BANK_FREE_DELAY[1]))
+            bank = running.bank
+            decision = "reuse"
+        elif decision == "no":
             self.count("skipped", t, t)
             self.notes.append(f"t={t:.0f} channel {channel} frame {state.frame}: window frame skipped")
+            self.end_capture(running, t)
             return
+        self.end_capture(running, t)
         capture = Capture(channel, state.frame, state.generation, window.start, count, settings.width, symbols,
-                          settings, certain=decision == "yes", bank=bank)
+                          settings, certain=decision != "maybe", bank=bank)
         self.count("captured", t, t, certain=capture.certain)
         if decision == "maybe":
             self.count("skipped", t, t, certain=False)
             self.notes.append(f"t={t:.0f} channel {channel} frame {state.frame}: capture depends on timing")
+        if decision == "reuse":
+            self.notes.append(f"t={t:.0f} channel {channel} frame {state.frame}: takes the incomplete bank")
+
+        # ingest runs one capture, so a capture of another channel ends at this header
+        for other in self.channels:
+            if other is not state and other.capture is not None:
+                if not capture.certain and len(other.capture.entries) < other.capture.size:
+                    raise AmbiguityError(f"a capture of channel {channel} that depends on timing may end another")
+                self.end_capture(other.capture, t)
+                other.capture = None
         state.capture = capture
-        self.bank_header(capture, bank, t)
+        self.bank_header(capture, bank, t, reused=decision == "reuse")
+
+    def end_capture(self, capture, t):
+        """A capture ends at a header or end word: a bank that it left incomplete is discarded."""
+        if capture is None or len(capture.entries) >= capture.size or capture.bank.capture is not capture:
+            return
+        self.bank_discard(capture.bank, (t + WINDOW_DELAY[0], t + WINDOW_DELAY[1]), "partial")
 
     # resets
     def check_quiet_maps(self, t):
@@ -987,9 +1020,16 @@ class BlockModel:
         self.check_quiet_maps(t)
         self.log_reset(t, "rst_fe_n")
         release = t + length
-        for state in self.channels:
-            if state.capture is not None and state.capture.bank.capture is state.capture:
-                self.bank_discard(state.capture.bank, (t, release + FLUSH_DELAY[1]), "partial")
+
+        # The flush discards a filling bank, and one waiting for the occupancy that its frame's energy records can
+        # no longer bring. A bank with its map and its fill was analysed at once.
+        for bank in self.banks:
+            if bank.capture is None:
+                continue
+            if bank.full is not None and bank.full[1] > t:
+                raise AmbiguityError(f"rst_fe_n at {t:.0f} meets the end of a bank's fill")
+            counter = "partial" if bank.full is None else "orphaned"
+            self.bank_discard(bank, (t, release + FLUSH_DELAY[1]), counter)
         self.channels = [ChannelState() for _ in range(CHANNELS)]
         self.segment = None
         self.reset_counters(("skipped", "captured", "lost"), t, release)
@@ -1018,7 +1058,6 @@ class BlockModel:
             bank.capture = None
             bank.free = (t + BANK_FREE_DELAY[0], t + BANK_FREE_DELAY[1])
             bank.free_floor = None
-            bank.incomplete = False
         for state in self.channels:
             state.capture = None
         self.detector = [DetectorChannel() for _ in range(CHANNELS)]
@@ -1129,13 +1168,10 @@ class BlockModel:
             return "maybe", maybe[0]
         return "no", None
 
-    def bank_header(self, capture, bank, t):
+    def bank_header(self, capture, bank, t, reused=False):
         floor = None
-        if bank.capture is not None or bank.free[1] > t:
+        if not reused and (bank.capture is not None or bank.free[1] > t):
             floor = bank.free[0]
-        for other in self.banks:
-            if other is not bank and other.capture is not None and other.incomplete:
-                self.bank_discard(other, (t + WINDOW_DELAY[0], t + WINDOW_DELAY[1]), "partial")
         bank.capture = capture
         bank.free = (float("inf"), float("inf"))
         bank.free_floor = floor
@@ -1143,7 +1179,6 @@ class BlockModel:
         bank.mapped = None
         bank.doom = None
         bank.occupied = None
-        bank.incomplete = False
         bank.touched = False
         capture.bank = bank
 
@@ -1222,6 +1257,9 @@ class BlockModel:
                 end = (end[0], max(start_upper, resume) + long)
             if stall_lower <= start[0] <= stall_upper:
                 held_until = max(held_until, stall_upper)
+        for hold in self.holds:
+            if hold <= end[1]:
+                end = (end[0], end[1] + HOLD_LIMIT * FE_PER_CORE)
         tables = self.modem_tables(start[0], end[1])
         records, bursts, analysed = self.analyse_bank(capture, bank.occupied, config, tables)
 

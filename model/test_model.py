@@ -683,3 +683,181 @@ def test_an_optional_record_equal_to_the_next_required_one_is_refused():
         case.check_aliases()
     case.model.records[0].words = model.occupancy_words(0, 17, 1, 0, 0, 0, 120, 256, [3, 4])
     case.check_aliases()
+
+
+# bank release: restarts on disable, end of capture, reuse of an incomplete bank, flush of a waiting bank
+RELEASE_CHANNELS = make_cases.SWITCH_CHANNELS
+RELEASE_PAUSE = 4000
+
+
+def release_case(channels=(0, 1)):
+    case = make_cases.Case("unit", seed=21)
+    for c in channels:
+        case.registers.channel(c, RELEASE_CHANNELS[c])
+    case.registers.detect(0x40, 0x00, 0)
+    case.registers.window(make_cases.SWITCH_WINDOW)
+    case.registers.commit()
+    return case
+
+
+def release_frames(case, channel, count, pause=RELEASE_PAUSE, cut=None):
+    """count frames of a channel with a pause after each; cut = (frame, symbol, words) stops one symbol early."""
+    marks = []
+    for n in range(count):
+        marks.append(case.stimulus.cycle)
+        frame_cut = cut[1:] if cut is not None and cut[0] == n + 1 else None
+        case.stimulus.frame(channel, RELEASE_CHANNELS[channel], make_cases.switch_plan(channel), cut=frame_cut)
+        case.stimulus.idle(pause)
+    return marks
+
+
+def disable(case, channel, window=None):
+    """Disables a channel, moves the window if given, and sends the frame mark that takes it; returns its cycle."""
+    at = case.stimulus.cycle
+    settings = replace(RELEASE_CHANNELS[channel], enable=0)
+    case.registers.write(model.REG_GEOMETRY + 4 * channel, model.geometry_value(settings), at=at)
+    if window is not None:
+        case.registers.window(window, at=at)
+    case.registers.commit(at=at)
+    case.stimulus.idle(2000)
+    mark = case.stimulus.cycle
+    case.stimulus.frame(channel, settings, {}, symbols=1)
+    case.stimulus.idle(RELEASE_PAUSE)
+    return mark
+
+
+def run_with_markers(case):
+    block = model.BlockModel(case.stimulus.words, [tuple(op) for op in case.registers.ops], case.controls)
+    markers = []
+    detect = block.detect
+
+    def spy(record):
+        if record.marker:
+            markers.append((record.channel, record.frame, record.time))
+        detect(record)
+
+    block.detect = spy
+    block.run()
+    case.model = block
+    return markers
+
+
+def counted(case, name):
+    events = [event for event in case.model.counters[name] if event[2] == 1]
+    assert all(certain for lower, upper, delta, certain in events), f"{name} depends on timing"
+    return sorted((lower, upper) for lower, upper, delta, certain in events)
+
+
+def windows(case):
+    """(channel, frame) of every window record."""
+    headers = [record.words[0] for record in case.model.expected("ana")]
+    return [(header >> 57 & 7, header >> 49 & 255) for header in headers if header >> 60 == 3]
+
+
+def test_a_disabling_frame_mark_restarts_the_channel_and_orphans_its_waiting_bank():
+    case = release_case()
+    release_frames(case, 0, 3)
+    mark = disable(case, 0, replace(make_cases.SWITCH_WINDOW, channel=1))
+    release_frames(case, 1, 3)
+    case.stimulus.frame(1, RELEASE_CHANNELS[1], {}, symbols=1)
+    case.stimulus.close(1, RELEASE_CHANNELS[1])
+    markers = run_with_markers(case)
+
+    # channel 0 restarts at its first frame mark and at the one that disables it; channel 1 only at its first
+    assert [(c, f) for c, f, t in markers] == [(0, 1), (0, 4), (1, 1)]
+    orphaned = counted(case, "orphaned")
+    assert any(mark < lower and upper < mark + 200 for lower, upper in orphaned)
+    assert "bank of ch0 frame 3: orphaned" in "\n".join(case.model.notes)
+
+    # the records of channel 0's frame 3 are never sent, and channel 1's second frame is analysed
+    assert [(w[0] >> 57 & 7, w[0] >> 49 & 255) for w in (r.words for r in case.model.expected("occ"))] == \
+        [(0, 1), (0, 2), (1, 1), (1, 2), (1, 3)]
+    assert windows(case) == [(0, 2), (1, 2), (1, 3)]
+    assert not counted(case, "skipped")
+
+
+def test_a_channel_left_at_reset_values_never_restarts():
+    case = release_case(channels=(0,))
+    release_frames(case, 0, 1)
+    case.stimulus.frame(3, RELEASE_CHANNELS[0], {}, symbols=1)
+    case.stimulus.frame(3, RELEASE_CHANNELS[0], {}, symbols=1)
+    markers = run_with_markers(case)
+    assert [(c, f) for c, f, t in markers] == [(0, 1)]
+    assert case.model.channels[3].frame == 2 and not case.model.channels[3].restart
+
+
+def test_an_incomplete_capture_ends_at_the_next_frame_mark_without_a_new_capture():
+    case = release_case()
+    release_frames(case, 0, 3, cut=(3, 2, 20))
+    mark = disable(case, 0, replace(make_cases.SWITCH_WINDOW, channel=1))
+    case.run()
+    partial = counted(case, "partial")
+    assert len(partial) == 1
+    assert mark + model.WINDOW_DELAY[0] <= partial[0][0] and partial[0][1] <= mark + model.WINDOW_DELAY[1]
+    assert "bank of ch0 frame 3: partial" in "\n".join(case.model.notes)
+    assert windows(case) == [(0, 2)]
+
+
+def test_a_window_header_of_another_channel_ends_an_incomplete_capture():
+    case = release_case()
+    release_frames(case, 0, 2)
+    case.stimulus.frame(0, RELEASE_CHANNELS[0], make_cases.switch_plan(0), symbols=3)
+    case.registers.window(replace(make_cases.SWITCH_WINDOW, channel=1), at=case.stimulus.cycle)
+    case.registers.commit(at=case.stimulus.cycle)
+    case.stimulus.idle(3 * RELEASE_PAUSE)
+    mark = case.stimulus.cycle
+    release_frames(case, 1, 1)
+    case.run()
+    assert counted(case, "partial") == [(mark + model.WINDOW_DELAY[0], mark + model.WINDOW_DELAY[1])]
+    assert case.model.channels[0].capture is None
+
+
+def test_a_frame_with_no_free_bank_takes_the_bank_of_an_incomplete_capture():
+    case = release_case()
+    marks = release_frames(case, 0, 4, pause=0, cut=(3, 2, 20))
+    case.stimulus.idle(RELEASE_PAUSE)
+    release_frames(case, 0, 2)
+    case.stimulus.frame(0, RELEASE_CHANNELS[0], {}, symbols=1)
+    case.stimulus.close(0, RELEASE_CHANNELS[0])
+    case.run()
+    notes = "\n".join(case.model.notes)
+    assert "channel 0 frame 4: takes the incomplete bank" in notes
+    assert "bank of ch0 frame 3: partial" in notes
+    assert counted(case, "partial") == [(marks[3] + model.WINDOW_DELAY[0], marks[3] + model.WINDOW_DELAY[1])]
+    assert len(counted(case, "captured")) == 7 and not counted(case, "skipped")
+    assert windows(case) == [(0, 2), (0, 4), (0, 5), (0, 6)]
+
+
+def test_a_frame_with_no_free_bank_is_skipped_when_the_capture_is_complete():
+    # Frame 3's symbols stop short of the last minislot, so frame 2's occupancy and the release of its bank wait for
+    # frame 4, while the window's four minislots are captured whole.
+    case = make_cases.Case("unit", seed=21)
+    config = RELEASE_CHANNELS[0]
+    case.registers.channel(0, config)
+    case.registers.detect(0x40, 0x00, 0)
+    case.registers.window(replace(make_cases.SWITCH_WINDOW, count=4))
+    case.registers.commit()
+    release_frames(case, 0, 2, pause=0)
+    for s in range(config.symbols):
+        case.stimulus.symbol(0, config, s, make_cases.switch_plan(0), stop=50)
+    mark = case.stimulus.cycle
+    release_frames(case, 0, 1)
+    case.run()
+    assert counted(case, "skipped") == [(mark, mark)]
+    assert not counted(case, "partial")
+    assert "channel 0 frame 4: window frame skipped" in "\n".join(case.model.notes)
+
+
+def test_a_flush_discards_a_bank_waiting_for_its_occupancy():
+    case = release_case()
+    release_frames(case, 0, 3)
+    reset_time = case.stimulus.cycle - RELEASE_PAUSE // 2
+    case.controls.append((reset_time, make_cases.RESET_FE, 40))
+    release_frames(case, 0, 3)
+    case.run()
+    assert "bank of ch0 frame 3: orphaned" in "\n".join(case.model.notes)
+    assert reset_time in [lower for lower, upper in counted(case, "orphaned")]
+    assert not counted(case, "partial")
+
+    # frames after the reset restart from frame 1, and the second is analysed
+    assert windows(case) == [(0, 2), (0, 2)]

@@ -10,6 +10,9 @@ module oba_tb;
   localparam int FE_WORDS_MAX = 1 << 21;
   localparam int OCCUPANCY = 0;
   localparam int ANALYSIS = 1;
+  localparam int HOLD_READ_DELAY = 50;
+  localparam logic [15:0] ANALYSED_ADDRESS = 16'h0045;
+  localparam logic [15:0] BURSTS_ADDRESS = 16'h0046;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -133,6 +136,15 @@ module oba_tb;
   int          reg_checks = 0;
   realtime     reg_since = 0;
 
+  // records that left at the pins since rst_core_n, by type, and the held record
+  int          moved_records [4] = '{0, 0, 0, 0};
+  int          hold_kind = 0;
+  bit          hold_active = 1'b0;
+  int          hold_age = 0;
+  int          hold_reads = 0;
+  int          hold_checks = 0;
+  bit          reg_hold_read = 1'b0;
+
   // failures and the verdict
   function automatic void finish_run();
     string figures;
@@ -145,6 +157,8 @@ module oba_tb;
       $display("FIGURE slicers %0d", oba_pkg::SLICERS);
     end
     figures = (bank_cycles >= 0) ? $sformatf(", bank %0d cycles", bank_cycles) : "";
+    if (hold_checks > 0)
+      figures = {figures, $sformatf(", %0d counter reads with a record held", hold_checks)};
     $display("BENCH SUMMARY %s: %0d records matched (%0d occupancy, %0d analysis), %0d optional skipped, %0d cut by reset, %0d register checks in %0d of %0d operations%s, %0d failures",
              test_name, matched[OCCUPANCY] + matched[ANALYSIS], matched[OCCUPANCY], matched[ANALYSIS], skipped,
              cut_by_reset, reg_checks, reg_next, reg_words.size(), figures, failures);
@@ -238,8 +252,15 @@ module oba_tb;
   endfunction
 
   initial begin : load_case
+    int scan_enable_level;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_failures=%d", max_failures));
+
+    // scan_en held at a static level in functional operation, which test_mode 0 must make harmless
+    if ($value$plusargs("scan_en=%d", scan_enable_level)) begin
+      scan_en = scan_enable_level[0];
+      $display("scan_en held at %0d with test_mode %0d", scan_en, test_mode);
+    end
     if (!$value$plusargs("case=%s", case_name)) begin
       fail("no +case=NAME given");
     end else begin
@@ -328,6 +349,13 @@ module oba_tb;
       5: tready_probability = argument;
       6: access_after_reset = 1'b1;
       7: stalled_reset_request = argument;
+      8: begin
+        if (argument != 2 && argument != 3)
+          fail($sformatf("ctl.hex entry %0d: hold of record type %0d", index, argument));
+        if (hold_kind != 0)
+          fail($sformatf("ctl.hex entry %0d: hold while one of type %0d is pending", index, hold_kind));
+        hold_kind = argument;
+      end
       default: fail($sformatf("ctl.hex entry %0d: unknown action %0d at clk_fe cycle %0d", index, action, at));
     endcase
     if ((action >= 1 && action <= 4 || action == 7) && argument == 0)
@@ -436,6 +464,7 @@ module oba_tb;
       fail($sformatf("stream: type %0d record of %0d words:%s", kind, record_words.size(), record_text()));
     end else begin
       match_record(kind == 4'd1 ? OCCUPANCY : ANALYSIS);
+      moved_records[kind]++;
       if (kind == 4'd1)
         occupancy_cycle[key] = record_cycle;
       if (kind == 4'd3 && bank_cycles < 0 && record_words[0][36:30] != '0 && occupancy_cycle.exists(key))
@@ -467,6 +496,13 @@ module oba_tb;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
+  endfunction
+
+  function automatic void clear_moved();
+    if (hold_active)
+      fail($sformatf("rst_core_n while a record of type %0d is held for counter reads", hold_kind));
+    foreach (moved_records[kind])
+      moved_records[kind] = 0;
   endfunction
 
   logic        stream_valid = 1'b0;
@@ -512,9 +548,22 @@ module oba_tb;
     end
     if (core_reset_request > 0) begin
       cut_record();
+      clear_moved();
       rst_core_n = 1'b0;
       core_reset_remaining = core_reset_request;
       core_reset_request = 0;
+    end
+
+    // A record of the armed type is held from the first cycle that its header is at the pins, which is before it
+    // can move, until the register port has read both counters.
+    if (hold_active)
+      hold_age++;
+    if (hold_kind != 0 && !hold_active && rst_core_n && res_tvalid && record_words.size() == 0
+        && res_tdata[63:60] == 4'(hold_kind)) begin
+      $display("note: record of type %0d held at clk_fe cycle %0d: %016h", hold_kind, fe_cycle, res_tdata);
+      hold_active = 1'b1;
+      hold_age = 0;
+      hold_reads = 0;
     end
 
     // res_tready
@@ -523,7 +572,9 @@ module oba_tb;
       tready_low_request = 0;
     end
     tready_random = next_random(tready_random);
-    if (tready_low_remaining > 0) begin
+    if (hold_active) begin
+      res_tready = 1'b0;
+    end else if (tready_low_remaining > 0) begin
       res_tready = 1'b0;
       tready_low_remaining--;
     end else begin
@@ -534,6 +585,7 @@ module oba_tb;
     if (stalled_reset_request > 0 && rst_core_n && res_tvalid && !res_tready) begin
       $display("note: rst_core_n on a stalled word %016h at clk_fe cycle %0d", res_tdata, fe_cycle);
       cut_record();
+      clear_moved();
       rst_core_n = 1'b0;
       core_reset_remaining = stalled_reset_request;
       stalled_reset_request = 0;
@@ -562,8 +614,42 @@ module oba_tb;
     reg_since = $realtime;
   endfunction
 
+  // Counter reads while a record is held, between the case's own operations. Nothing moves at the pins meanwhile,
+  // so each counter must equal the records of its type that the bench saw leave.
+  function automatic void issue_hold_read();
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = (hold_reads == 0) ? BURSTS_ADDRESS : ANALYSED_ADDRESS;
+    reg_wdata = '0;
+    reg_busy = 1'b1;
+    reg_acked = 1'b0;
+    reg_hold_read = 1'b1;
+    reg_since = $realtime;
+  endfunction
+
+  function automatic void complete_hold_read();
+    int expected = (reg_addr == BURSTS_ADDRESS) ? moved_records[2] : moved_records[3];
+    string name = (reg_addr == BURSTS_ADDRESS) ? "BURSTS" : "ANALYSED";
+    hold_checks++;
+    if (reg_rdata !== 32'(expected))
+      fail($sformatf("%s read 0x%08h with a record of type %0d held at the pins, but %0d such records have left",
+                     name, reg_rdata, hold_kind, expected));
+    else
+      $display("note: %s reads %0d with a record of type %0d held", name, expected, hold_kind);
+    hold_reads++;
+    if (hold_reads == 2) begin
+      hold_active = 1'b0;
+      hold_kind = 0;
+    end
+    reg_acked = 1'b1;
+  endfunction
+
   function automatic void complete_request();
     logic [95:0] operation = reg_words[reg_next];
+    if (reg_hold_read) begin
+      complete_hold_read();
+      return;
+    end
     if (operation[63:60] == 4'd2) begin
       reg_checks++;
       if (reg_rdata !== operation[31:0])
@@ -607,7 +693,10 @@ module oba_tb;
       reg_req = 1'b0;
       reg_we = 1'b0;
       reg_wdata = '0;
-      reg_next++;
+      if (reg_hold_read)
+        reg_hold_read = 1'b0;
+      else
+        reg_next++;
     end
 
     // rst_reg_n
@@ -625,6 +714,8 @@ module oba_tb;
       end
     end
     if (reg_reset_request > 0) begin
+      if (hold_active)
+        fail("rst_reg_n during the counter reads of a held record");
       if (reg_busy && reg_acked) begin
         reg_busy = 1'b0;
         reg_acked = 1'b0;
@@ -637,6 +728,8 @@ module oba_tb;
     end
 
     // next operation
+    if (hold_active && hold_age >= HOLD_READ_DELAY && hold_reads < 2 && !reg_busy && !in_reset)
+      issue_hold_read();
     if (released && access_after_reset) begin
       access_after_reset = 1'b0;
       if (!reg_busy && reg_next < reg_words.size())
@@ -662,6 +755,7 @@ module oba_tb;
         && stalled_reset_request == 0
         && reg_reset_request == 0 && reg_reset_remaining == 0
         && tready_low_request == 0 && tready_low_remaining == 0
+        && hold_kind == 0
         && reg_next >= reg_words.size()
         && stream_complete();
   endfunction
@@ -673,6 +767,9 @@ module oba_tb;
                        reg_next, reg_addr, reg_since);
     if (stalled_reset_request > 0)
       text = {text, " rst_core_n still waiting for a stalled word;"};
+    if (hold_kind != 0)
+      text = {text, $sformatf(" %s record of type %0d to hold;", hold_active ? "counter reads for a held" : "no",
+                              hold_kind)};
     if (record_words.size() > 0)
       text = {text, $sformatf(" record open after %0d words;", record_words.size())};
     for (int kind = OCCUPANCY; kind <= ANALYSIS; kind++)
@@ -690,6 +787,10 @@ module oba_tb;
     if (stalled_reset_request > 0)
       fail($sformatf("ctl.hex action 7: no word held by res_tready low by clk_fe cycle %0d, so rst_core_n never fell",
                      fe_cycle));
+    if (hold_active)
+      fail($sformatf("ctl.hex action 8: counter reads of the held record not done by clk_fe cycle %0d", fe_cycle));
+    else if (hold_kind != 0)
+      fail($sformatf("ctl.hex action 8: no record of type %0d at the pins by clk_fe cycle %0d", hold_kind, fe_cycle));
     for (int kind = OCCUPANCY; kind <= ANALYSIS; kind++) begin
       for (int k = next_record[kind]; k < record_first[kind].size(); k++) begin
         if (!record_optional[kind][k]) begin
