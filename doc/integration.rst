@@ -154,33 +154,13 @@ rst_core_n, rst_fe_n and rst_reg_n are active low. Each may be asserted asynchro
 each is released through a two-stage synchronizer in its own clock, so the SoC need not release them
 synchronously. A domain leaves reset only with its clock running. Both two-clock FIFOs are reset by either domain's
 reset and leave reset only after both clk_fe and clk_core have seen the release, so those two clocks must both run
-for the FIFOs to start.
+for the FIFOs to start. There is no required order between the three resets at power-up.
 
-There is no required order between the three resets at power-up. Once clk_fe and clk_core leave reset, each asks
-clk_reg for a load of the register file, which is answered with the file as it stands (reset values at power-up:
-every channel disabled). Software then writes the configuration and COMMIT. COMMIT is acknowledged once both
-domains hold their copy, and STATUS shows the load in progress and each domain's copy. No load or remote access
-starts in the first 2 clk_reg cycles after rst_reg_n is released.
-
-No port accepts a transfer while the logic behind it is in reset: fe_valid is ignored, res_tvalid is 0 and reg_ack
-is 0. A reset of one domain alone does this:
-
-=========== ========================================================================================================
-Reset       Effect
-=========== ========================================================================================================
-rst_reg_n   The register port and register file return to reset values, and a request in progress is dropped
-            without an acknowledge. The shadow copies in clk_fe and clk_core keep the configuration in use, so the
-            block keeps running unchanged, and software writes the configuration again before its next COMMIT.
-rst_fe_n    Ingest and the clk_fe side reset, and both FIFOs are flushed. clk_fe reloads the configuration in use
-            from the register file by itself, and each channel restarts at its next frame mark. Banks that clk_core
-            holds stay valid; a bank being filled is discarded.
-rst_core_n  The detector, frame store, analysis and stream reset, both FIFOs are flushed and every bank becomes
-            free. clk_core reloads the configuration by itself. The detector has no reference for a channel until
-            it has graded one complete frame of it.
-=========== ========================================================================================================
-
-A counter read or modem access that a reset of clk_fe or clk_core interrupts is answered with 0 data and not
-performed. Cusimanse-OBA interface, section Resets, gives the full rules.
+What a reset of each domain alone does, what the ports show meanwhile, and how register accesses and configuration
+loads that meet a reset end are specified in Cusimanse-OBA interface, sections Register port and Resets. At power-up
+every channel is disabled, and software writes the configuration and then COMMIT. After rst_reg_n the register file
+holds its reset values while the block keeps running on the configuration in use, so software writes the whole
+configuration again before its next COMMIT.
 
 Power
 -----
@@ -297,9 +277,6 @@ at the fast corner), all estimates. The README also lists these known weaknesses
   software must set the floor.
 - A minislot that no symbol of a restart frame reaches reports stale memory contents in its record, which carries
   the restart flag and is never graded.
-- By reading the crossings (not simulated), a rst_reg_n asserted within one clk_reg cycle after a COMMIT can let the
-  clk_fe shadow load a mix of committed and reset values, against the interface's statement that a clk_reg reset
-  leaves the settings in use.
 - The reference model assumes that an analysis started during a stream stall keeps its bank until the stall ends,
   which the specification does not state.
 - The scan shift simulation has no delays and does not simulate capture, so shift hold and capture rest on timing

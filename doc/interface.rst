@@ -63,8 +63,10 @@ starts a new frame. Words of a channel before its first frame mark after reset a
 
 A symbol that is cut short (the next symbol mark of any channel arrives before the run reached the channel's last
 minislot) simply ends there. Its open segment is closed, and minislots it did not reach get no energy from that symbol.
-A frame mark that arrives before the frame's K symbols have passed ends the frame early. The frame's energy records are
-sent as usual with the short flag set, and its window capture is incomplete, so its bank is discarded. Symbols past the
+When it is one of the Kc symbols of a window frame and ends before the window's last subcarrier, that window capture is
+incomplete (see `Configuration loads`_). A frame mark that arrives before the frame's K symbols have passed ends the
+frame early. The frame's energy records are sent as usual with the short flag set. Its window capture is incomplete,
+and its bank discarded, only when fewer than Kc symbols arrived or one of them was cut short as above. Symbols past the
 K-th of a frame are ignored until the next frame mark.
 
 Frame numbers count every frame mark of a channel, enabled or not, from 0 at reset, so the first frame after a reset
@@ -160,7 +162,7 @@ Bits      Field     Meaning
 44:37     bursts    Burst records sent for this bank
 36:30     analysed  Minislots analysed (occupied and with pilots)
 29:22     start     Window start minislot
-21:15     count     Window minislot count
+21:15     count     Minislots captured, w = min(count, 64, M - start)
 ========= ========= =============================================================================
 
 Register port
@@ -171,8 +173,11 @@ four unchanged until the block answers with reg_ack high for exactly one cycle. 
 cycle and is 0 otherwise. The request ends with the acknowledge: reg_req high in the next cycle starts a new request.
 Registers in clk_reg answer in 2 cycles: reg_ack comes in the second cycle after reg_req rises. Counters and the modem
 table live in other clock domains and answer in about 10 clk_reg cycles. A write to WINDOW to PILOTS waits while a
-configuration load (a COMMIT or a domain's reload) is in progress; MODEM_LO writes never wait. For 2 clk_reg cycles
-after rst_reg_n no load or remote access starts.
+configuration load (a COMMIT or a domain's reload) is in progress, and MODEM_LO writes never wait. A reset of clk_fe or
+clk_core starts a reload of that domain within about 3 clk_reg cycles of its assertion (or of the register port leaving
+reset, if that is later), and the reload stays in progress until the domain has left reset and taken its copy. A write
+to WINDOW to PILOTS or a COMMIT made in that time therefore waits for the copy. For 2 clk_reg cycles after the register
+port leaves reset no load or remote access starts.
 
 Requests are served one at a time in the order they arrive, so a read after an acknowledged write to the same address
 returns the written value. A COMMIT while a load is in progress waits until it ends; a domain's reload request that
@@ -180,7 +185,8 @@ arrives during a COMMIT is served by the COMMIT's own load, and one that arrives
 load of its own afterwards.
 
 Addresses are word addresses. Reads of unused addresses return 0 and writes to them are ignored; both are acknowledged.
-Writes to read-only registers are ignored.
+Writes to read-only registers are ignored. Bits that a register's description does not name read as 0, and writes to
+them are ignored.
 
 ======================= ========= ====== ==========================================================================
 Address                 Name      Access Description
@@ -200,13 +206,14 @@ Address                 Name      Access Description
                                          minislot count M, [29:24] symbols per frame K, [31] enable
 0x0011 + 4c             PILOTS    RW     Channel c: [15:0] pilot mask, [18:16] period P (0 reads as written and
                                          acts as 1), [22:20] phase H
-0x0040                  SKIPPED   RO     clk_fe: window frames skipped for want of a free bank
-0x0041                  CAPTURED  RO     clk_fe: window frames written to the window FIFO
+0x0040                  SKIPPED   RO     clk_fe: window frames skipped, for want of a bank or during a window FIFO reset
+0x0041                  CAPTURED  RO     clk_fe: window frames captured into a bank, including one that took the bank
+                                         of an incomplete capture
 0x0042                  DROPPED   RO     clk_core: occupancy records dropped for want of stream room
-0x0043                  PARTIAL   RO     clk_core: banks discarded because their frame was incomplete
-0x0044                  ORPHANED  RO     clk_core: banks discarded because their occupancy never came or had no
-                                         reference
-0x0045                  ANALYSED  RO     clk_core: banks analysed
+0x0043                  PARTIAL   RO     clk_core: window banks discarded because their capture was incomplete
+0x0044                  ORPHANED  RO     clk_core: complete window banks discarded because the occupancy of their
+                                         frame was partial, had no reference or can no longer come
+0x0045                  ANALYSED  RO     clk_core: window records sent
 0x0046                  BURSTS    RO     clk_core: burst records sent
 0x0047                  LOST      RO     clk_fe: energy records lost because the energy FIFO was full
 0x0100 + 2n             MODEM_LO  RW     Modem entry n (0 to 63), bits 31:0
@@ -215,16 +222,18 @@ Address                 Name      Access Description
 ======================= ========= ====== ==========================================================================
 
 Counters are 32 bits, wrap, and are cleared only by their domain's reset. A counter moves one or two clock cycles after
-the event it counts. A read of a counter returns the value that
-the counter held when its domain saw the request. COMMIT and MODEM_CLR read 0. STATUS bit 4 is 1 while a load request
-is high, and bits 5 and 6 are 0 while that domain asks for a reload.
+the event it counts. ANALYSED and BURSTS count a record when its last word moves at the pins (res_tvalid, res_tready and
+res_tlast all 1), so a record that res_tready holds at the pins is counted only once it leaves. A read of a counter
+returns the value that the counter held when its domain saw the request. COMMIT and MODEM_CLR read 0. STATUS bit 4 is 1
+while a load request is high, and bits 5 and 6 are 0 while that domain asks for a reload.
 
 Modem entries hold a signature: [15:0] pilot power (as in the burst record), [23:16] slope, [55:24] shape (group 0 in
-bits 31:24), [63:56] unused. MODEM_LO is one holding register in clk_reg, reset by rst_reg_n and kept after use; a write to MODEM_HI of any entry
-stores the holding register and the written word as the whole entry.
-A read of MODEM_LO or MODEM_HI returns the stored entry, whether valid or not. A modem write and an attribution search
-meet on the same memory: the write waits until the search of the current burst ends, so a search sees the table either
-before or after the write, never part of it.
+bits 31:24), [63:56] not used by attribution but stored. MODEM_LO is one holding register in clk_reg, reset by
+rst_reg_n and kept after use; a write to MODEM_HI of any entry stores the holding register and the written word as the
+whole entry. A read of MODEM_LO or MODEM_HI returns the stored entry, whether valid or not. Every entry is invalid
+after power-up and after rst_core_n. Its data still reads back, unchanged by rst_core_n and unknown after power-up. A
+modem write and an attribution search meet on the same memory: the write waits until the search of the current burst
+ends, so a search sees the table either before or after the write, never part of it.
 
 Configuration loads
 ~~~~~~~~~~~~~~~~~~~
@@ -234,55 +243,80 @@ whole register file into the shadow copies of clk_fe and clk_core and increments
 once both domains have their copy. STATUS bit 4 is 1 from the COMMIT write until then.
 
 clk_core uses its copy from the next window bank that starts and the next energy record it grades. Ingest uses a
-channel's new settings from that channel's next frame mark. A channel whose geometry, pilots or enable changed restarts
-there: its first frame under the new settings writes its sums and sends nothing, and its next frame's records carry the
-restart flag, so that frame has no reference. The window settings take effect at the next frame mark of the channel
-they name.
+channel's new settings from that channel's next frame mark. Records carry the generation of the frame they grade.
 
-A channel restarts when a load changes any bit of its GEOMETRY or PILOTS register and the channel is enabled; a new
-generation alone does not restart it. A frame mark that disables a channel sends no marker, and the records of the
-frame before it are never sent. Records carry the generation of the frame they grade.
+A channel restarts at a frame mark where the settings it takes there differ in any bit of its GEOMETRY or PILOTS
+register from those it used, and a change to disabled counts too. A new generation alone does not restart it. If the
+channel is enabled under the new settings, its first frame under them writes its sums and sends nothing, and its next
+frame's records carry the restart flag, so that frame has no reference. The records of the frame before a restart are
+never sent. A window bank that holds an earlier frame of the channel and is still being filled or waiting for its
+occupancy is therefore discarded and counted in ORPHANED, at once if its capture is complete and otherwise when it
+completes.
 
-A window count above 64 acts as 64. A count of 0, a disabled window channel or a start at or beyond M captures nothing
-and is not counted as skipped. Restart frames are captured. SKIPPED also counts window frames that start while the
-window FIFO is being reset.
+The window settings take effect at the next frame mark of the channel they name. A window frame starts there and
+captures minislots start to start + w - 1 (w as in the window record) of the frame's first Kc symbols, where Kc is K or
+fewer for a wide window (Cusimanse-OBA plan, section Window capture). A count of 0, a disabled window channel or a start
+at or beyond M captures nothing and is not counted as skipped. Restart frames are captured. A window frame takes a free
+bank if there is one, also when it starts while another channel's capture is still running. That ends the running
+capture and discards its bank if it is incomplete (PARTIAL). With no bank free, such a frame is skipped and the running
+capture goes on.
+
+A capture otherwise ends at its channel's next frame mark. It is complete when it holds all w x W entries of each of
+its Kc symbols, and the bank of an incomplete capture is discarded and counted in PARTIAL (and only there, even if the
+bank could no longer have got its occupancy). If the frame mark that ends a capture starts a new window frame of the
+same channel and no bank is free, the new frame takes the bank of an incomplete capture and is captured, and after a
+complete capture it is skipped. A window frame that finds no free bank and no running capture is skipped too. Skipped
+frames count in SKIPPED, which also counts window frames that start while the window FIFO is being reset.
 
 Resets
 ------
 
 Each domain's reset may be asserted alone at any time. No port accepts a transfer while the logic behind it is in reset:
-fe_valid is ignored, res_tvalid is 0, and reg_ack is 0.
+fe_valid is ignored, res_tvalid is 0, and reg_ack is 0. The outputs (res_tvalid, res_tlast, reg_ack and reg_rdata) reset
+at their domain's first clock edge after the reset is asserted. A stream word that res_tready takes at that edge, or an
+acknowledge presented at it, still counts as moved.
 
 =========== ======================================================================================================
 Reset       Effect
 =========== ======================================================================================================
-rst_reg_n   The register port and register file return to reset values and the generation to 0. The shadow copies in
-            clk_fe and clk_core keep the configuration in use, so the block keeps running unchanged. A request in
-            progress is dropped without an acknowledge.
+rst_reg_n   The register port (requests, handshakes and acknowledge) resets at the first clk_reg edge of the reset,
+            and the register file and the generation two clk_reg cycles later, to their reset values (generation 0).
+            The port answers nothing until the register file has been reset, also after a shorter reset pulse, and
+            leaves reset one clk_reg cycle after the domain's reset synchronizer releases. A request in progress is
+            dropped without an acknowledge. The shadow copies in clk_fe and clk_core keep the configuration in use, so
+            the block keeps running unchanged. A COMMIT that the reset interrupts leaves each domain with either the
+            settings it had or the committed ones, whole.
 rst_fe_n    Ingest, the energy memories' bookkeeping and the clk_fe side of both FIFOs reset. Both FIFOs are flushed
             (either side's reset resets each FIFO as a whole). The clk_fe shadow returns to reset values (every
-            channel disabled) and clk_fe asks clk_reg for a reload, which restores the configuration in use. Each
-            channel then restarts at its first frame mark. Window banks that clk_core holds stay valid; a bank being
-            filled is discarded.
+            channel disabled) and clk_fe asks clk_reg for a reload, which loads the register file as it stands (the
+            configuration in use unless the file was written after the last COMMIT). Each enabled channel then
+            restarts at its first frame mark after the reload. A window bank that is still being filled is
+            discarded (PARTIAL), and so is one that waits for its occupancy (ORPHANED), because the records of its
+            frame can no longer arrive. Complete banks that already have their occupancy are analysed as usual.
 rst_core_n  The detector, frame store, analysis and stream reset. Both FIFOs are flushed. Every bank becomes free, and
-            ingest sees that at once. The clk_core shadow returns to reset values and asks for a reload. The detector
-            has no reference for any channel until it has graded one complete frame of it.
+            ingest sees that at once. A record in flight on the stream ends without res_tlast, and the next record is
+            whole. The clk_core shadow returns to reset values and asks for a reload. The detector has no reference
+            for any channel until it has graded one complete frame of it. Every modem entry becomes invalid, and its
+            data still reads back.
 =========== ======================================================================================================
 
-A counter read or modem access that a reset of clk_fe or clk_core interrupts, or that starts within about 2 cycles of
-that reset's release, is answered with 0 data and not performed. A modem access whose request a reset of clk_reg drops
-completes in clk_core but is never acknowledged.
+A counter read or modem access that starts while clk_fe or clk_core is in reset, or that a reset of that domain
+interrupts, is answered either as usual or, after the domain has left reset, with 0 data and not performed. An
+interrupted modem write may have been performed all the same. One that starts after the release is answered as usual.
+A write to MODEM_HI or MODEM_CLR whose request a reset of clk_reg drops is never acknowledged, and is performed whole
+or not at all.
 
 Test protocol
 -------------
 
-test_mode is 1 during every test mode and 0 in functional operation. In shift (scan_en = 1) every scan flop is clocked by
-scan_clk through the three clock controllers. The tester changes scan_en only while scan_clk is low and stopped, at
-least 20 ns before the next shift edge. When scan_en falls, each controller switches its domain to the functional clock
-with its gate closed. The controller that test_capture_sel names then passes exactly two functional clock pulses
-(launch and capture) and closes its gate again; the others pass none. test_capture_sel is held from the last shift edge
-until scan_en rises again. Shifting resumes after scan_en rises. In test mode each reset synchronizer passes its reset
-port straight through, so the tester controls the domain resets as data.
+test_mode is 1 during every test mode and 0 in functional operation. While test_mode is 0 the block works the same for
+any static scan_en. In shift (scan_en = 1) every scan flop is clocked by scan_clk through the three clock controllers.
+The tester changes scan_en only while scan_clk is low and stopped, at least 20 ns before the next shift edge. When
+scan_en falls, each controller switches its domain to the functional clock with its gate closed. The controller that
+test_capture_sel names then passes exactly two functional clock pulses (launch and capture) and closes its gate again;
+the others pass none. test_capture_sel is held from the last shift edge until scan_en rises again. Shifting resumes
+after scan_en rises. In test mode each reset synchronizer passes its reset port straight through, so the tester controls
+the domain resets as data.
 
 The functional clocks must run in test mode. The two capture pulses come at the fifth and sixth functional clock edges
 after scan_en falls (at most the eighth with synchronizer metastability), so scan_en stays low for at least 50 ns.

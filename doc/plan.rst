@@ -45,7 +45,9 @@ stopped. Controller flops and the reset synchronizers are not scanned and are th
 
 Modes are func (test_mode 0), shift (test_mode 1, scan_en 1, scan_clk only) and capture (test_mode 1, scan_en 0). In
 capture only one domain pulses, so no path launched in one domain is captured in another. The capture constraints state
-this once, as their only cross-domain exception.
+this once, as their only cross-domain exception. The scan enable of every scan flop and the test enable of every design
+clock gate come from test_mode AND scan_en, one kit AND cell in its own wrapper (oba_scan_enable), which synthesis and
+scan insertion find by name.
 
 Each domain has a two-stage reset synchronizer (asynchronous assertion, synchronous release) whose output is the
 synchronous reset of every other flop in the domain. In test mode it passes the reset port straight through.
@@ -173,7 +175,8 @@ the bank when the frame's header arrives, and frees it after analysis or discard
 busy[b]. The frame store never lowers busy[b] while it still sees claim[b], so neither side can miss the other's edge.
 Both levels start at 0 after any reset, so ownership after a reset of either domain equals the banks actually held:
 after rst_core_n every bank is free, and after rst_fe_n ingest sees the banks that clk_core still holds. A reset of
-either domain also resets both FIFOs, which discards the bank being filled and clears ingest's claims.
+either domain also resets both FIFOs, which discards the bank being filled and any bank waiting for its occupancy, and
+clears ingest's claims.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -181,9 +184,16 @@ Configuration
 Software writes the register file in clk_reg, then COMMIT. clk_reg raises a load request level to each domain with the
 register file held unchanged. Each domain copies it into its shadow when the synchronized request rises and answers
 with an acknowledge level; clk_reg drops the request when it sees the acknowledge, and each domain drops its
-acknowledge when it sees the request fall. Both levels idle low, so a clk_reg reset cannot create a load. A domain that
-leaves reset raises its reload request; clk_reg answers it with a load of the register file as it stands, without
-changing the generation. A load whose content equals the settings in use changes nothing.
+acknowledge when it sees the request fall. Both levels idle low, so a clk_reg reset cannot create a load. A domain
+raises its reload request when its reset is asserted and holds it until its first load. clk_reg answers it with a load
+of the register file as it stands, without changing the generation. A load whose content equals the settings in use
+changes nothing.
+
+rst_reg_n can drop a load request one clk_reg cycle after it rose, while a domain may still be copying the register
+file (up to about 1.5 clk_reg cycles after the rise). The reset therefore reaches the port (request, handshakes,
+acknowledge and load requests) at once, but the register file and the generation two clk_reg cycles later, through a
+two-flop reset stage in clk_reg, so the file stays unchanged for at least three cycles after the rise. The port is held
+in reset until the file has been reset, also after a shorter pulse.
 
 Ingest
 ------
@@ -230,10 +240,12 @@ Records dropped while the energy FIFO is being reset are not counted.
 Restarts
 ~~~~~~~~
 
-A channel restarts at its first frame mark after rst_fe_n, after being enabled, and at the frame mark where its
-changed settings take effect. The restart frame S writes its sums without reading and sends nothing. At its frame mark
-ingest sends one marker record (channel, frame S, new generation) so that clk_core knows that frame S - 1 will never be
-graded. The records of frame S, sent during frame S + 1, carry the restart flag.
+A channel restarts at a frame mark where the settings it takes differ from those it used (Cusimanse-OBA interface,
+section Configuration loads), which includes a change to disabled and, since rst_fe_n clears the settings in use, the
+first frame mark of an enabled channel after the reload. At the mark of restart frame S ingest sends one marker record
+(channel, frame S, new generation) so that clk_core knows that frame S - 1 will never be graded. Under enabled settings
+frame S writes its sums without reading and sends nothing, and its records, sent during frame S + 1, carry the restart
+flag.
 
 Energy record (energy FIFO word)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,14 +269,24 @@ Window capture
 ~~~~~~~~~~~~~~
 
 At a frame mark of the window channel, with the window enabled, ingest takes the window settings (start minislot a,
-count w) and clamps them to the channel: w = min(w, M - a), and no capture when a >= M. The frame then gives
-Kc = min(K, 4096 / (w x W)) symbols (integer division). If a bank is free, ingest claims it, writes a header word, and
-writes the entries of minislots a to a + w - 1 of symbols 0 to Kc - 1 in arrival order, two entries per word. If no
-bank is free, the whole frame is skipped and counted in SKIPPED. Ingest claims the lowest free bank and counts each
-header in CAPTURED. The first entry written carries the first-entry bit, and entries are packed in arrival order, with
-no padding after a cut-short symbol. The capture ends at the channel's next frame mark; an unpaired last entry is
-dropped. The w x W entries of a symbol are a multiple of 8, so
-a word never spans two symbols, and a bank word of four entries never does either.
+count) and clamps them to the channel: w = min(count, 64, M - a), and no capture when a >= M or the count is 0. The
+frame then gives Kc = min(K, 4096 / (w x W)) symbols (integer division) and Ne = w x W x Kc entries. If a bank is free,
+ingest claims the lowest free bank, writes a header word, and writes the entries of minislots a to a + w - 1 of symbols
+0 to Kc - 1 in arrival order, two entries per word. Ingest counts each header in CAPTURED. The first entry written
+carries the first-entry bit, and entries are packed in arrival order, with no padding after a cut-short symbol. The
+w x W entries of a symbol are a multiple of 8, so a word never spans two symbols, and a bank word of four entries never
+does either.
+
+A capture ends at its channel's next frame mark, and an unpaired last entry is dropped. Ingest counts the entries it
+writes against Ne, so it knows whether the ending capture is complete. If the frame mark starts no new capture, ingest
+writes an end word after the last entries. If it starts a new window frame of the same channel and no bank is free, the
+new frame takes the bank of the ending capture when that capture is incomplete, and its header names that bank. Ingest
+decides this at the header stage, once the ending capture's last entries are counted. Any other frame that finds no
+free bank is skipped whole and counted in SKIPPED.
+
+A window frame that starts while another channel's capture is still running takes a free bank if there is one. Its
+header ends that capture, and the frame store discards that capture's bank if it is incomplete (PARTIAL). With no bank
+free, the frame is skipped and the running capture goes on.
 
 ============= ============================================================================================
 Entry bits    Meaning
@@ -276,7 +298,8 @@ Entry bits    Meaning
 31:30         0
 ============= ============================================================================================
 
-The first entry of a word is in bits 31:0. The header word has bits 63 and 31 set, which no data word has:
+The first entry of a word is in bits 31:0, so a data word has bits 63 and 31 clear. An end word has bit 63 set and
+every other bit 0. The header word has bits 63 and 31 set:
 
 ========= ======================================================
 Bits      Header field
@@ -351,14 +374,17 @@ Two banks of four 256 x 128 macros each hold one window frame. Bank word x (0 to
 x & 255 and holds entries 4x to 4x + 3, entry 4x in bits 31:0. Two window FIFO words make one bank word.
 
 A bank is free, reserved, filling, waiting for occupancy, ready or in analysis. A header for bank b starts filling it
-with the header's geometry, if it is reserved; a header for a bank that isn't is dropped with its frame. The frame has
-Ne = w x W x Kc entries; its first entry must carry the first-entry bit. When Ne entries are written the bank waits for
-occupancy. A header that arrives while a bank fills, a first entry without the first-entry bit, or a FIFO flush discards
-the filling bank (PARTIAL). Data words with no filling bank are dropped.
+with the header's geometry if the bank is reserved (or free, below). A header that names the filling bank carries a
+frame that took the bank of an incomplete capture, so the bank's content is discarded (PARTIAL) and the bank fills
+again. A header for a bank in any other state is dropped with its frame. The frame has Ne = w x W x Kc entries; its
+first entry must carry the first-entry bit. When Ne entries are written the bank waits for occupancy. Any other header,
+an end word, a first entry without the first-entry bit, or a FIFO flush discards the filling bank (PARTIAL). A FIFO
+flush also discards a bank that waits for occupancy (ORPHANED), because the records of its frame cannot arrive once
+ingest has been reset. Data words and end words with no filling bank are dropped.
 
-A header also starts a bank that is free, because the header can overtake its claim through the FIFO's bypass. A
-reserved bank whose header never arrived is freed at a FIFO flush without being counted. No bank is reserved while the
-FIFO is being reset.
+A header also starts a free bank that is not busy, because the header can overtake its claim through the FIFO's
+bypass. A reserved bank whose header never arrived is freed at a FIFO flush without being counted. No bank is reserved
+while the FIFO is being reset.
 
 Occupancy events are matched on channel and frame against every filling or waiting bank (one that has its header);
 the generation is not compared. An event for the
@@ -479,8 +505,8 @@ fraction bits.
 
 No sum can saturate in practice: error sums peak at 294,912 (21 bits), the noise sum stays below 2^31, EN (22 bits)
 below 2^22, and the attribution distance below 5,400. A burst's nd is the sum of its minislots' nd. The margin, floor,
-step limits and match limit are taken at the start of each bank, and ANALYSED and BURSTS count when a record's last
-word leaves. The error-sum words keep bits 127:126 at 0.
+step limits and match limit are taken at the start of each bank. The stream flags a window or burst record whose last
+word moves at the pins, and ANALYSED and BURSTS count from that flag. The error-sum words keep bits 127:126 at 0.
 
 Attribution takes the signature of the burst's first minislot and scans the 64 modem entries once, starting when the
 burst opens; the burst's record waits for the scan. A modem access that waits goes before the next scan, and a clear
