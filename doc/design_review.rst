@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
 second reading of the plan against the requirements added rows 13 to 17, a review of the clk_core trunk by a
 reader who saw only the requirements, the plan and the change added rows 18 to 27, and a review of clk_reg's leaf
 balance and the clock gate input repeaters by a reader who saw the requirements, the architecture, the earlier
-review, the plan and the change added rows 28 to 32. Each row gives the failing case, its
+review, the plan and the change added rows 28 to 32. Rows 33 to 36 are defects of the delivered design (run r26),
+found against the requirements and the specification and worked through with concrete inputs. Each row gives the
+failing case, its
 severity, the fix that the plan now carries, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg; flow runs by their record in runs/.
 
@@ -282,3 +284,41 @@ severity, the fix that the plan now carries, and the test or run that covers it.
      - One repeater per 100 um, evenly spaced (two on that input).
      - Tree step on run r24's placed block: 15 repeaters on 13 inputs. Run r25's and run r26's routed blocks: every
        slew, capacitance and port buffer item of sign-off passes.
+   * - 33
+     - Channels 0, 1 and 2 enabled, window on channel 0; after four spaced frames channel 0 is disabled and the window
+       moved to channel 1, then channel 1 is disabled and the window moved to channel 2. A frame mark that disabled a
+       channel sent no marker, so the banks holding channel 0's and channel 1's last frames waited for their
+       occupancy until rst_core_n, and every later window frame of channel 2 was skipped (SKIPPED 1 to 7, ANALYSED
+       stuck at 2). A capture cut short by a short symbol inside the window held its bank until a later header, which
+       needed the other bank free.
+     - serious
+     - A channel restarts, and sends its marker, on any settings change at its frame mark, disabling included, so a
+       bank of its earlier frame is discarded (ORPHANED). A capture ends at its channel's next frame mark: an end word
+       discards a bank still filling (PARTIAL), and a new frame of the channel that finds no free bank takes the bank
+       of an incomplete capture. A window FIFO flush also discards a bank waiting for its map.
+     - Bench runs config (the disabled-channel input, every later window frame analysed) and config2 (the cut-short
+       capture, the six spaced frames after it analysed, and rst_fe_n while a bank waits). Both fail on the RTL of
+       run r26.
+   * - 34
+     - A burst or window record held at the pins by res_tready low from its first word was already counted:
+       BURSTS read 7 with 6 burst records gone, ANALYSED 4 with 3 window records gone.
+     - moderate
+     - The stream reports a window or burst record as sent when its last word moves at the pins (res_tvalid,
+       res_tready and res_tlast), typed by the record's first word, and the counters count that.
+     - Bench run regs (counters read 50 cycles into a hold of each record type). It fails on the RTL of run r26.
+   * - 35
+     - In functional operation (test_mode 0) with scan_en held at 1, every scan flop took its scan input and every
+       design clock gate stayed open, because the flow tied their enables to the scan_en port.
+     - serious
+     - The scan flops' SE and the design clock gates' test enables follow a kit AND cell of test_mode and scan_en.
+       Equivalence holds test_mode at 0 and leaves scan_en free.
+     - Bench run grants with +scan_en=1 on the synthesized and final netlists (sign-off gatesim), and equivalence.
+   * - 36
+     - rst_reg_n asserted within one clk_reg cycle after a COMMIT's load request rose reset the register file at the
+       next clk_reg edge, while clk_fe could still be copying it (up to about 7.3 ns after the request), so the clk_fe
+       shadow could take reset values or a mix.
+     - serious
+     - The register file and generation are reset two clk_reg cycles after the register port, and the port stays in
+       reset until then.
+     - The crossing simulation with the delays that the constraints allow (tests/crossing), which fails on the
+       register port of run r26.

@@ -13,7 +13,8 @@ OWN_CHECKS = \
 	slvt_share=vt-share,vt-share-fails \
 	floorplan=check-final,check-floorplan-fails \
 	clock_tree=clock-report,clock-report-fails \
-	controller_pulses=pulse,pulse-fault
+	controller_pulses=pulse,pulse-fault \
+	config_crossing=crossing,crossing-fault
 
 .PHONY: signoff signoff-run own-checks check-final clock-report clock-report-fails scan-shift scan-shift-fails
 

@@ -1,4 +1,4 @@
-# Verification targets: model checks, testbench, pulse simulation, sign-off function checks
+# Verification targets: model checks, testbench, pulse and crossing simulations, sign-off function checks
 
 PYTHON ?= python3
 BENCH_DIR = build/bench
@@ -11,7 +11,7 @@ DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 CLK_CORE_NS = 0.888889
 
-.PHONY: model-test cases bench pulse pulse-fault signoff-function
+.PHONY: model-test cases bench pulse pulse-fault crossing crossing-fault signoff-function
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -40,6 +40,12 @@ pulse:
 pulse-fault:
 	$(MAKE) -C tests/pulse fault
 
+crossing:
+	$(MAKE) -C tests/crossing crossing
+
+crossing-fault:
+	$(MAKE) -C tests/crossing fault
+
 signoff-function:
 	signoff run signoff/oba.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
@@ -57,7 +63,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-flow ci-function
 	@echo "ci: 2 passed, 0 failed"
 
-ci-function: model-test pulse pulse-fault
+ci-function: model-test pulse pulse-fault crossing crossing-fault
 	signoff run signoff/oba.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/function
 
 ci-flow:

@@ -181,6 +181,13 @@ patch = "tests/faults/clock_ctrl_extra_pulse.patch"
 command = "make -s -C tests/pulse pulse"
 says = "PULSE FAIL"
 
+# The configuration-load crossing simulation must fail on a register port that resets its register file at the
+# first clk_reg edge of rst_reg_n, while a load in flight may still be copying it.
+[[fault]]
+patch = "tests/faults/reg_port_reset_file_early.patch"
+command = "make -s -C tests/crossing crossing"
+says = "CROSSING FAIL"
+
 # hand-off views: the committed LEF and timing models equal those that 'make handoff' has just built from the
 # closing database ('make views' copies them)
 [[rebuilt]]
