@@ -118,7 +118,8 @@ reg_wdata
 reg_ack, reg_rdata          clk_reg   Output delay up to 2.5 ns
 scan_out                    its chain Output delay up to 400 ps against the clock of the chain's last register
 rst_*, test_capture_sel,              Bounded by one clk_core period (888.889 ps) from the port, no hold check;
-scan_in, scan_en (func)               scan_en and test_capture_sel are static, scan_in is not read
+scan_in, scan_en (func)               with test_mode at 0, scan_en, test_capture_sel and scan_in do not act on
+                                      the block at any level
 =========================== ========= =========================================================================
 
 In shift every functional port and every scan port has 2 ns of input and output delay against scan_clk, and
