@@ -99,7 +99,9 @@ module oba_xsim_tb;
     expect_value("u_clock_reg scan_enable", dut.\u_clock_reg.scan_enable , 1'b0);
     expect_value("core_rst_n", dut.core_rst_n, !in_reset);
     expect_value("fe_rst_n", dut.fe_rst_n, !in_reset);
-    expect_value("reg_rst_n", dut.reg_rst_n, !in_reset);
+    // Synthesis merges clk_reg's synchronized reset into the register port's reset staging, whose port reset
+    // follows it a clk_reg cycle later.
+    expect_value("u_reg_port port_rst_n", dut.\u_reg_port.port_rst_n , !in_reset);
   endtask
 
   // output checks on every falling clk_core edge
