@@ -156,7 +156,7 @@ PLACED_STAGE ?= detailed
 PLACED_ODB = $(if $(filter global,$(PLACED_STAGE)),$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_place.odb)
 PLACED_TARGET = $(if $(filter global,$(PLACED_STAGE)),place-global,place)
 
-CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py -- \
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py -- --pending signoff/pending \
 	--synth $(RESULTS)/1_synth.odb --placed $(PLACED_ODB)
 
 .PHONY: early check-floorplan check-floorplan-fails

@@ -32,7 +32,7 @@ own-checks:
 
 # floorplan, scan chains and supplies on the routed block
 check-final:
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py -- --config flow/config.mk \
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py -- --pending signoff/pending --config flow/config.mk \
 	  --synth $(RESULTS)/1_synth.odb --placed $(FINAL_ODB)
 
 # Insertion and skew per domain from the routed block's extracted parasitics, at both corners. The flow extracts

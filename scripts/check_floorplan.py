@@ -31,12 +31,28 @@ WEST_STACK = [f"u_ingest.u_energy_store.g_ram[{ram}].u_ram.u_macro" for ram in (
 EAST_STACK = [f"u_ingest.u_energy_store.g_ram[{ram}].u_ram.u_macro" for ram in (2, 3)] + ["u_window_fifo.u_ram.u_macro"]
 
 misses = []
+passes = []
 
 
 def check(condition, item, detail):
     print(f"{'pass' if condition else 'MISS'}  {item}: {detail}")
-    if not condition:
-        misses.append(item)
+    (passes if condition else misses).append(item)
+
+
+# A miss stays open, not failed, while signoff/pending lists it under floorplan/ and the item's name with its colons
+# as slashes (floorplan/outline/utilization), as for the other own checks; a listed item that is met fails.
+def pending_key(item):
+    return "floorplan/" + item.replace(":", "/")
+
+
+def read_pending(path):
+    rows = {}
+    if path:
+        for line in open(path):
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith("floorplan/"):
+                rows[key] = reason.strip()
+    return rows
 
 
 def read_config(path):
@@ -416,6 +432,7 @@ def main():
                         help="move one macro east before checking, to see the check fail")
     parser.add_argument("--disconnect-supply", metavar="NAME",
                         help="take one macro's VDD pin off its net before checking, to see the check fail")
+    parser.add_argument("--pending", metavar="FILE", help="signoff/pending, whose floorplan/ rows keep misses open")
     parser.add_argument("--wire-on-m8", action="store_true",
                         help="add a signal net with a 10 um wire on M8 before checking, to see the check fail")
     arguments = parser.parse_args([argument for argument in sys.argv[1:] if argument != "--"])
@@ -433,7 +450,20 @@ def main():
     supplies(block)
     scan(block)
 
-    print(f"check_floorplan: {len(misses)} missed" if misses else "check_floorplan: all targets met")
+    pending = read_pending(arguments.pending)
+    opened = [item for item in misses if pending_key(item) in pending]
+    for item in opened:
+        misses.remove(item)
+        print(f"OPEN  {item}: pending: {pending[pending_key(item)]}")
+    for item in passes:
+        if pending_key(item) in pending:
+            check(False, item, "met, but signoff/pending still lists it")
+    if misses:
+        print(f"check_floorplan: {len(misses)} missed, {len(opened)} open")
+    elif opened:
+        print(f"check_floorplan: {len(opened)} open, every other target met")
+    else:
+        print("check_floorplan: all targets met")
     sys.exit(1 if misses else 0)
 
 

@@ -31,7 +31,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 hold = { test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location in the flow's clock tree step; the RTL ties scan_out low. Functional operation is test_mode 0, with scan_en free: the scan flops' SE and the clock gates' test enables follow test_mode and scan_en"
+reason = "the chains are stitched by location in the flow's clock tree step; the RTL ties scan_out low. Functional operation is test_mode 0, with scan_en free: the scan flops' SE and the clock gates' test enables follow the scan enable cell, an AND of test_mode and scan_en"
 
 # netlist structure
 [[allow]]
@@ -63,12 +63,14 @@ reason = "Bank claim and busy levels of a four-phase handshake, each through a t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.fe_load_req", "u_reg_port.core_load_req", "u_config_fe.load_ack", "u_config_core.load_ack", "u_config_fe.reload", "u_config_core.reload"]
-reason = "Configuration load request, acknowledge and reload levels, each through a two-flop synchronizer"
+gated_by = ["u_reg_port.reset_age[0]"]
+reason = "Configuration load request, acknowledge and reload levels, each through a two-flop synchronizer. In clk_reg the synchronizers are cleared by the register port's reset, which its reset staging register (reset_age) holds a cycle past the reset synchronizer's release"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.fe_remote_req", "u_reg_port.core_remote_req", "u_fe_status.remote_ack", "u_core_status.remote_ack"]
-reason = "Remote access request and acknowledge levels of a four-phase handshake, each through a two-flop synchronizer"
+gated_by = ["u_reg_port.reset_age[0]"]
+reason = "Remote access request and acknowledge levels of a four-phase handshake, each through a two-flop synchronizer. In clk_reg the synchronizers are cleared by the register port's reset, which its reset staging register (reset_age) holds a cycle past the reset synchronizer's release"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,6 +113,12 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
 reason = "In test mode the reset synchronizers pass the ports straight through so that ATPG drives the domain resets as data, and the tester changes them only while the domain clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+to = ["u_clock_core.scan_en_stage1_q", "u_clock_fe.scan_en_stage1_q", "u_clock_reg.scan_en_stage1_q"]
+reason = "Each clock controller's functional leg takes scan_en through a two-flop synchronizer in its own clock. Equivalence and the crossings now leave scan_en free in functional operation (only test_mode is held), so these chains are searched there"
 
 [[crossing]]
 scheme = "static"
