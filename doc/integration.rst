@@ -6,18 +6,19 @@ it must provide around the block, and what is still open. Ports, registers and r
 Cusimanse-OBA interface, every pin as placed is listed in Cusimanse-OBA pins as built, and every timing exception
 with its reason in Cusimanse-OBA timing exceptions.
 
-The figures below come from run r26's closing database: the release run, one ``make signoff`` call from an empty build
-folder, with its clean route and flavour ECO (runs/r26_signoff.rst), unless a figure names another run.
-That block is **not signed off** (see `Open items`_). Every timing figure rests on the fakeram macros' typical-only views, with a 10%
-derate on them, and every power and IR figure on their Liberty power, so all of these are estimates.
+The figures below come from run r28's closing database, built by one ``make signoff`` call from an empty build folder
+with its flavour ECO and judged by sign-off at commit f0f64d0 (runs/r28_signoff.rst), unless a figure names another
+run. That block is **not signed off** (see `Open items`_). Every timing figure rests on the fakeram macros'
+typical-only views, with a 10% derate on them, and every power and IR figure on their Liberty power, so all of these
+are estimates.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views into build/handoff from the closing database (by default the final stage's
 ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``; ``CLOSING=...`` names another, such as an ECO's). It took
-11 minutes on two threads in run r26, nearly all of it in the six timing-model sessions, and a step runs again only
-when the content of its inputs changes. Dates are cleared from the GDS and the SPEF, so a rebuild from the same
+about 13 minutes on two threads in run r28, nearly all of it in the six timing-model sessions, and a step runs again
+only when the content of its inputs changes. Dates are cleared from the GDS and the SPEF, so a rebuild from the same
 database is byte-equal. ``make views`` copies the LEF and the timing models into views/, where they are committed
 and where sign-off's rebuilt check compares them with a fresh build.
 
@@ -43,10 +44,10 @@ the slow corner's clock-to-output times. They are written from each mode's SDC w
 arc includes the delay of an assumed driver, and the writer drops the derates, so the SoC applies its own. The
 delivered SDCs keep set_driving_cell and set_load as the block was signed off against them (a BUFx4 and 10 fF at
 every port) and end by propagating every clock. They need no sign-off helper. The timing-model sessions, which read
-each mode's constraints without set_driving_cell on run r26's closing database and its SPEF, gave in func +34.2 ps of
-setup at the slow corner and +5.2 ps of hold at the fast corner (sign-off on the same database: +34.2 ps of setup at
-the slow corner and +5.2 ps of hold at the fast one). In shift they gave +12.4 ps of hold at the slow corner on the
-scan inputs, where sign-off found +16.8 ps on scan_in[49], the link that missed hold in run r25 (see `Open items`_).
+each mode's constraints without set_driving_cell on run r28's closing database and its SPEF, gave in func +33.2 ps of
+setup at the slow corner and +7.0 ps of hold at the fast corner (sign-off on the same database: +33.2 ps of setup at
+the slow corner and +7.0 ps of hold at the fast one). In shift they gave +8.8 ps of hold at the slow corner on the
+scan inputs, where sign-off found +12.9 ps, from scan_in[5] into the first flop of chain 5.
 ``make docs`` regenerates the pin list and the exception table from the closing database and the constraints, and
 ``make docs-check`` fails when the committed pages differ from them.
 
@@ -61,29 +62,29 @@ capture pulses are taken from them.
 Each tree starts at its controller. Capture uses the functional trees, and in shift scan_clk passes all three
 controllers, so it reaches every scan flop through the three trees. The insertion delay below is the latest
 arrival at a register, and the skew the spread between registers, measured by scripts/clock_report.tcl on the
-closing database with extracted parasitics and 5% derate (run r26). The specification allows 350 ps and 80 ps;
+closing database with extracted parasitics and 5% derate (run r28). The specification allows 350 ps and 80 ps;
 the misses are open items.
 
 ========= ================ ====================== ======================
 Clock     Modes            Slow: insertion, skew  Fast: insertion, skew
 ========= ================ ====================== ======================
-clk_core  func, capture    539.7 ps, 74.4 ps      368.9 ps, 49.5 ps
-clk_fe    func, capture    315.1 ps, 33.6 ps      206.0 ps, 28.8 ps
-clk_reg   func, capture    439.5 ps, 39.6 ps      295.0 ps, 31.4 ps
-scan_clk  shift            577.6 ps, 94.2 ps      381.8 ps, 49.5 ps
+clk_core  func, capture    546.5 ps, 79.1 ps      369.6 ps, 51.4 ps
+clk_fe    func, capture    308.3 ps, 44.1 ps      208.1 ps, 44.6 ps
+clk_reg   func, capture    406.3 ps, 101.4 ps     280.6 ps, 71.7 ps
+scan_clk  shift            603.3 ps, 129.2 ps     384.7 ps, 71.7 ps
 ========= ================ ====================== ======================
 
 The timing models carry the insertion at each clock pin as a min and a max clock tree path, without derates. These
-are the rising-edge figures of the run r26 models, and the mean arrival at the registers that the model sessions
+are the rising-edge figures of the run r28 models, and the mean arrival at the registers that the model sessions
 report:
 
 ========= ====== ===================== ===================== ======================
 Clock     Mode   Slow: min, max        Fast: min, max        Mean arrival, slow/fast
 ========= ====== ===================== ===================== ======================
-clk_core  func   387.7 ps, 590.4 ps    271.1 ps, 404.1 ps    459.2 ps, 315.8 ps
-clk_fe    func   222.4 ps, 335.7 ps    142.0 ps, 230.3 ps    262.4 ps, 171.2 ps
-clk_reg   func   352.2 ps, 403.5 ps    235.9 ps, 274.4 ps    379.2 ps, 254.5 ps
-scan_clk  shift  407.4 ps, 543.6 ps    284.2 ps, 364.1 ps    488.0 ps, 328.7 ps
+clk_core  func   387.2 ps, 586.9 ps    271.0 ps, 400.8 ps    460.4 ps, 317.2 ps
+clk_fe    func   200.9 ps, 335.7 ps    129.3 ps, 230.3 ps    250.0 ps, 165.4 ps
+clk_reg   func   262.8 ps, 376.5 ps    184.8 ps, 260.2 ps    347.1 ps, 236.1 ps
+scan_clk  shift  406.5 ps, 567.9 ps    283.8 ps, 363.5 ps    492.2 ps, 331.6 ps
 ========= ====== ===================== ===================== ======================
 
 The max figure is the latest clock pin of any register, the controllers' own flops and the SRAMs included, which is
@@ -126,24 +127,24 @@ In shift every functional port and every scan port has 2 ns of input and output 
 resets, scan_en and test_capture_sel are bounded by one scan_clk period. In func test_mode is held at 0, and in
 capture test_mode at 1 and scan_en at 0.
 
-At the clock pins, the func models of run r26 give these figures (capture's port arcs are the same, outputs at 10
+At the clock pins, the func models of run r28 give these figures (capture's port arcs are the same, outputs at 10
 fF, no derates). A negative setup time means that the data may arrive after the clock edge at the pin, and the hold
 time says how long after that edge it must stay:
 
 =============================== ============================ ============================
 Ports                           Slow                         Fast
 =============================== ============================ ============================
-fe_valid, fe_data (clk_fe)      setup -43.0 ps, hold 158.4   setup -63.2 ps, hold 115.7
-res_tready (clk_core)           setup -161.1 ps, hold 356.2  setup -135.8 ps, hold 249.0
-reg_* inputs (clk_reg)          setup -130.6 ps, hold 271.6  setup -138.9 ps, hold 200.2
-res_* outputs (clk_core)        clock to output 702 to 821   clock to output 443 to 515
-reg_ack, reg_rdata (clk_reg)    clock to output 538 to 617   clock to output 334 to 379
-scan_out (its chain's clock)    clock to output 499 to 704   clock to output 332 to 483
+fe_valid, fe_data (clk_fe)      setup -15.9 ps, hold 148.6   setup -59.5 ps, hold 111.2
+res_tready (clk_core)           setup -135.4 ps, hold 353.1  setup -107.4 ps, hold 239.6
+reg_* inputs (clk_reg)          setup -81.9 ps, hold 216.6   setup -114.7 ps, hold 172.1
+res_* outputs (clk_core)        clock to output 700 to 891   clock to output 444 to 538
+reg_ack, reg_rdata (clk_reg)    clock to output 516 to 596   clock to output 325 to 357
+scan_out (its chain's clock)    clock to output 496 to 738   clock to output 322 to 459
 =============================== ============================ ============================
 
 All figures are in ps, the worst over each group's pins and edges. In the shift models scan_in has a setup of
--220.2 ps and a hold of 402.8 ps against scan_clk at the slow corner (-144.8 and 265.8 ps fast), and scan_out a
-clock to output of 645 to 850 ps (406 to 588 ps fast).
+-191.7 ps and a hold of 404.3 ps against scan_clk at the slow corner (-146.7 and 267.1 ps fast), and scan_out a
+clock to output of 642 to 925 ps (407 to 630 ps fast).
 
 The front end has no back-pressure. The stream may be held off for any time: analysis stalls, and occupancy records
 that find no room are dropped and counted.
@@ -184,28 +185,29 @@ VSS   x = 48.637 + 50 i (i = 0 to 5), y = 11.805, 61.805, 111.805,     24
       161.805
 ===== ================================================================ ===========
 
-With these feeds the static drop of run r26 is 1.95% (13.7 mV) on VDD and 2.71% (19.0 mV) on VSS, against 3% (21 mV
-at the typical corner), worst on VSS at a clock buffer just west of the modem table in the east column (estimates:
+With these feeds the static drop of run r28 is 1.84% (12.9 mV) on VDD and 2.70% (18.9 mV) on VSS, against 3% (21 mV
+at the typical corner), worst on both rails at the first error memory of the hypothesis stage
+(u_analysis.u_hypothesis.g_error_ram[0]) near the east edge (estimates:
 the check counts the 18 SRAMs at their Liberty power on the workload plus the 1.5 mW each that the specification
 takes). The SoC's own drop comes on top of the block's, so the SoC must share the limit between the two levels.
 
-Power on the bench's workload at the typical corner is 116.3 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
-SRAM that sign-off adds to Liberty's figure; clock network 22.9 mW, registers 12.3 mW, logic 2.2 mW, leakage 2.7
-mW), an estimate for the same reason. The models give the leakage at their corner, 4.74 mW at the slow corner and
-2.52 mW at the fast one, and an area of 33,713 um2 (cells and macros; run r26).
+Power on the bench's workload at the typical corner is 116.1 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
+SRAM that sign-off adds to Liberty's figure; clock network 22.6 mW, registers 12.4 mW, logic 2.2 mW, leakage 2.7
+mW), an estimate for the same reason. The models give the leakage at their corner, 4.76 mW at the slow corner and
+2.53 mW at the fast one, and an area of 33,753 um2 (cells and macros; run r28).
 
 Test
 ----
 
 test_mode is 1 in every test mode and 0 in functional operation. There are 52 scan chains, between scan_in[k] and
-scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r26):
+scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r28):
 
 ========= ======= =========================================================== ========== ======
 Domain    Chains  Chains (k)                                                  Flops each Flops
 ========= ======= =========================================================== ========== ======
-clk_core  40      every k not listed below                                    427, 428   17,119
-clk_fe    10      6, 17, 24, 31, 36, 38, 41, 43, 45, 50                       428, 429   4,283
-clk_reg   2       47, 49                                                      335, 336   671
+clk_core  40      every k not listed below                                    428, 429   17,122
+clk_fe    10      5, 16, 23, 30, 35, 38, 41, 43, 45, 50                       432, 433   4,328
+clk_reg   2       46, 49                                                      336, 337   673
 ========= ======= =========================================================== ========== ======
 
 The scan flops (SDFHx1) have only an inverted output, and each feeds the next flop's scan input from it, so every
@@ -241,37 +243,46 @@ test_capture_sel names then opens its gate, for exactly two functional cycles, a
 rises. Only one domain is pulsed in a capture, so no path launched in one domain is captured in another, and the
 SoC's test constraints must keep the same exclusion. The pulse simulation of the three controllers (tests/pulse)
 shows exactly two pulses at the selected controller and none at the others in all 192 captures of its run, at 48
-phase offsets, with no pulse narrower than half a period (PULSE PASS, run r26). Sign-off's crossings rule does not
+phase offsets, with no pulse narrower than half a period (PULSE PASS, run r28). Sign-off's crossings rule does not
 accept a logically exclusive group without a shared clock mux, so that item stands open as a fault of the tool with
 the simulation in its place (see below).
 
 Open items
 ----------
 
-Run r26's sign-off of this database failed its slack check only on the two pending rows of run r25's shift hold
-link, which had nothing left to cover, and its rebuilt check, which still compared run r25's views. Every slack item
-of every mode and corner passed. Those rows are taken out, and the views in views/ are this database's. The release
-run on this database at commit 302be2f gave ``SIGNOFF FAIL oba (not signed off)``, with 30 checks passed, rebuilt
-included, and only the constrained check failed, on the capture crossings tool item below. Frozen, antenna and
-levels do not apply to this block.
-
-Run r25 missed hold in shift by 10.0 ps at the slow corner, from scan_in[49] into the first flop of chain 49. Run r26
-closed it by giving scan_in the functional inputs' 15 ps hold margin in the flow's constraints, and that link now
-has +16.8 ps at the slow corner and +14.1 ps at the typical one. The clock and crossings items below stand in the
-pending list with their figures. The SoC should plan with these figures.
+Run r28's sign-off of this database gave ``SIGNOFF OPEN oba (not signed off)``, with 28 checks passed and three open
+(rtl, electrical and constrained), each only on rows of the pending list. No check failed. Every slack item of every
+mode and corner passed (63 of 63), and the rebuilt check found the views in views/ to be this database's. Frozen,
+antenna and levels do not apply to this block. The project's own checks passed 13 and left clock_tree open
+(runs/r28_signoff.rst). The open items stand in the pending list with the figures below, and the SoC should plan
+with these figures.
 
 ============================== =========================================================================================
-Item                           Figure (run r26) and state
+Item                           Figure (run r28) and state
 ============================== =========================================================================================
-Clock insertion and skew       clk_core 539.7 ps, clk_reg 439.5 ps and scan_clk in shift 577.6 ps of insertion at the
-                               slow corner against 350 ps, and clk_core 368.9 ps and scan_clk 381.8 ps at the fast
-                               corner. Skew is 94.2 ps in shift at the slow corner against 80 ps (see `Clocks`_).
+Clock insertion and skew       clk_core 546.5 ps, clk_reg 406.3 ps and scan_clk in shift 603.3 ps of insertion at the
+                               slow corner against 350 ps, and clk_core 369.6 ps and scan_clk 384.7 ps at the fast
+                               corner. Skew is 101.4 ps in clk_reg and 129.2 ps in shift at the slow corner against 80
+                               ps, because one clk_reg leaf also feeds a long-wire repair buffer and keeps its early
+                               arrival (see `Clocks`_).
+Scan enable slew               65 pins over the 0.32 ns slew limit at the slow corner (worst 0.446 ns) and 30 at the
+                               typical one, in every mode, all on one net of the scan enable's tree. Its driver
+                               (fanout19111, a BUFx2 that is already SLVT) has 64 loads in the estimator, so a larger
+                               buffer needs new wires. The net is constant in every mode, so no timed path uses the
+                               slew.
+RTL comparison                 6,898 of 22,311 registers' next states differ from the RTL or are not matched, and 18
+                               address inputs of u_estimator.u_coef_ram differ. Holding the scan enable does not change
+                               this. Equivalence of the final netlist with the synthesized one (6 of 6) and the
+                               gate-level bench on both netlists (24 of 24) pass. The cause is not found.
+Starting utilization           53.04% (31,185 um2 of synthesized cells and macros over a 58,799 um2 core) against the
+                               specification's 53%, which the check holds as 52.5 to 53.0%. The block was placed and
+                               routed at it with no global-route overflow and no router violation.
 Capture crossings              Sign-off's rule rejects the one logically exclusive group (tool item). It was tried again
-                               in run r26 and in its release run and still fails there. The pulse simulation stands in.
-Size                           104,038 standard cells on the routed block, about twice the planned 50,000
+                               on run r28's block and still fails there. The pulse simulation stands in.
+Size                           104,723 standard cells on the routed block, about twice the planned 50,000
 ============================== =========================================================================================
 
-Setup and hold pass in every mode and at every corner (worst setup +34.2 ps at the slow corner, worst hold +5.2 ps
+Setup and hold pass in every mode and at every corner (worst setup +33.2 ps at the slow corner, worst hold +7.0 ps
 at the fast corner), all estimates. The README also lists these known weaknesses, which the SoC should know of:
 
 - With the DECIDE floor at its reset value of 0, a clean 4096-QAM minislot is graded order 0 about half the time, so
