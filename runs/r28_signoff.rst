@@ -67,7 +67,10 @@ Sign-off
   matched, most in u_activity, u_analysis, u_estimator and u_frame_store), and 18 address inputs of
   u_estimator.u_coef_ram. The same comparison on this database fails alike with ``hold = { scan_en = 0 }`` (run r26's
   setting), with test_mode and scan_en held, and with test_mode, ``ICG*/SE`` and ``SDF*/SE`` held at 0, so the scan
-  enable cell, which the RTL reading takes as a black box, is not the cause. equiv (final netlist against the
+  enable cell, which the RTL reading takes as a black box, is not the cause. On the floorplan-stage database of this
+  run (``-D final=build/oba/results/asap7/oba/base/2_floorplan``: the synthesized netlist with its scan flops, before
+  any buffer, tree or route) it fails alike, 6,866 registers, so the difference arises in synthesis or in the check's
+  reading of the RTL, not in the physical flow. equiv (final netlist against the
   synthesized one) and gatesim pass. The cause was not found in this session; the items stand in signoff/pending.
 - rebuilt: views/ held run r26's timing models. ``make views docs CLOSING_RUN=r28`` rebuilt them, doc/pins.rst and
   doc/exceptions.rst from this database; the LEF is unchanged.
