@@ -828,6 +828,57 @@ def config2():
     return case
 
 
+# A window frame of one or two words, whose capture ends incomplete at the next frame mark while no bank is free
+REUSE_CHANNEL = SWITCH_CHANNELS[0]
+
+
+def short_frame(stimulus, channel, config, plan, words):
+    """The first words of a frame's first symbol and nothing more, so that the next frame mark follows at once."""
+    index = stimulus.frame_index.get(channel, 0) + 1
+    stimulus.frame_index[channel] = index
+    stimulus.starts[(channel, index, 0)] = stimulus.cycle
+    stimulus.symbol(channel, config, 0, plan, below=0, stop=words, gap=False)
+    return index
+
+
+def reuse():
+    """Channel 0 alone. After three spaced frames, frame P fills a bank that waits for its occupancy, frame N sends
+    one word (then, in a second round, two words) and frame N + 1 starts in the next clk_fe cycle. N + 1 finds no
+    free bank and takes the bank of N's capture, which ends incomplete: every window frame is counted as captured
+    or skipped, and N's bank as partial."""
+    case = Case("reuse", seed=13, noise=10.0)
+    config = REUSE_CHANNEL
+    setup(case, {0: config}, SWITCH_WINDOW, decide=(512, 384))
+    stimulus = case.stimulus
+    stimulus.idle(3000)
+    rounds = []
+    for words in (1, 2):
+        for n in range(3):
+            stimulus.frame(0, config, switch_plan(0))
+            stimulus.idle(SWITCH_SPACING)
+        before = read_counters(case, stimulus.cycle - 2000)
+        stimulus.frame(0, config, switch_plan(0))
+        stimulus.idle(SWITCH_SPACING)
+        short = short_frame(stimulus, 0, config, switch_plan(0), words)
+        assert stimulus.words[-1][1] >> 28 & 0xFFF == words - 1
+        stimulus.frame(0, config, switch_plan(0))
+        assert stimulus.starts[(0, short + 1, 0)] == stimulus.starts[(0, short, 0)] + words
+        stimulus.idle(SWITCH_SPACING)
+        rounds.append((words, short, before, read_counters(case, stimulus.cycle - 2000)))
+    stimulus.frame(0, config, switch_plan(0), symbols=1)
+    stimulus.close(0, config)
+    case.run()
+    notes = "\n".join(case.model.notes)
+    for words, short, before, after in rounds:
+        first, last = counter_reads(case, before), counter_reads(case, after)
+        delta = {name: last[name] - first[name] for name in first}
+        assert delta["captured"] + delta["skipped"] == 3, f"{words} words: {delta}"
+        assert delta["captured"] == 3 and delta["skipped"] == 0 and delta["partial"] == 1, f"{words} words: {delta}"
+        assert f"channel 0 frame {short + 1}: takes the incomplete bank" in notes, f"{words} words"
+        assert f"bank of ch0 frame {short}: partial" in notes, f"{words} words"
+    return case
+
+
 # tready low for 300 us of six-symbol frames
 def backpressure():
     case = Case("backpressure", seed=10, noise=10.0)
@@ -1452,6 +1503,7 @@ def stress():
 
 BUILDERS = {"workload": workload, "grants": grants, "load30": load30, "load70": load70, "reset_fe": reset_fe,
             "reset_core": reset_core, "reset_reg": reset_reg, "config": config_case, "config2": config2,
+            "reuse": reuse,
             "backpressure": backpressure, "regs": regs, "stress": stress}
 
 

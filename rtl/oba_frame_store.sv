@@ -78,7 +78,9 @@ module oba_frame_store
   assign is_end = fifo_data[63] && !fifo_data[31];
   assign header_take = fifo_valid && is_header && !fifo_flush;
   assign end_take = fifo_valid && is_end && !fifo_flush;
-  assign data_take = fifo_valid && !fifo_data[63] && !fifo_flush;
+  // An end word also passes as data: it frees the filling bank in the same cycle, and a freed bank is filled again
+  // from its first entry, so what it wrote there is never read.
+  assign data_take = fifo_valid && !is_header && !fifo_flush;
   assign header_bank = fifo_data[44];
 
   // A header may overtake its claim through the FIFO's bypass, so it also takes a free bank that is not held. A header

@@ -30,12 +30,18 @@ module oba_ingest_window
 
   localparam logic [63:0][6:0] SYMBOL_LIMIT = symbol_limits();
 
-  // running capture and header stage, declared ahead of the request logic that reads them
+  // running capture, setup and header stages, declared ahead of the request logic that reads them
   logic       capturing;
   logic [2:0] capture_channel;
   logic       capture_bank;
   logic       capture_complete;
   logic       header_go;
+  logic       setup_go;
+  logic       setup_reuse;
+  logic       setup_bank;
+  logic [2:0] setup_channel;
+  logic [2:0] header_channel;
+  logic [63:0] header;
 
   // window request and clamping
   logic [6:0] requested_count;
@@ -56,15 +62,35 @@ module oba_ingest_window
   assign grant = request && (free != 2'b00);
   assign chosen_bank = !free[0];
 
-  // A frame of the running capture's channel with no free bank may take the capture's bank. Whether the capture is
-  // incomplete is known only at the header stage, once its last words are in, and a header of another frame in
-  // between ends the capture, so it cancels the request.
-  logic reuse_request;
-  logic reuse_go;
-  logic skip_now;
-  logic skip_late;
+  // A frame of the channel of the last capture with no free bank may take that capture's bank. The last capture is
+  // the newest frame ahead in the pipeline: one in the setup stage, else one whose header goes now, else the running
+  // capture. Whether that capture is incomplete is known only at this frame's header stage, once the capture has run
+  // up to this frame's mark, so a reuse that finds it complete there is skipped late.
+  logic       reuse_request;
+  logic       reuse_go;
+  logic       skip_now;
+  logic       skip_late;
+  logic       last_valid;
+  logic [2:0] last_channel;
+  logic       last_bank;
 
-  assign reuse_request = request && !grant && capturing && (frame_event.channel == capture_channel) && !header_go;
+  always_comb begin
+    if (setup_go || setup_reuse) begin
+      last_valid = 1'b1;
+      last_channel = setup_channel;
+      last_bank = setup_bank;
+    end else if (header_go) begin
+      last_valid = 1'b1;
+      last_channel = header_channel;
+      last_bank = header[44];
+    end else begin
+      last_valid = capturing;
+      last_channel = capture_channel;
+      last_bank = capture_bank;
+    end
+  end
+
+  assign reuse_request = request && !grant && last_valid && (frame_event.channel == last_channel);
   assign skip_now = request && !grant && !reuse_request;
 
   // bank claims, lowered once clk_core shows the bank busy
@@ -89,10 +115,6 @@ module oba_ingest_window
   end
 
   // clamped settings
-  logic       setup_go;
-  logic       setup_reuse;
-  logic       setup_bank;
-  logic [2:0] setup_channel;
   logic [7:0] setup_start;
   logic [6:0] setup_count;
   logic [5:0] setup_symbols;
@@ -108,7 +130,7 @@ module oba_ingest_window
       setup_go <= grant;
       setup_reuse <= reuse_request;
     end
-    setup_bank <= reuse_request ? capture_bank : chosen_bank;
+    setup_bank <= reuse_request ? last_bank : chosen_bank;
     setup_channel <= frame_event.channel;
     setup_start <= frame_event.window.start;
     setup_count <= clamped_count;
@@ -127,8 +149,6 @@ module oba_ingest_window
 
   logic        header_granted;
   logic        header_reuse;
-  logic [63:0] header;
-  logic [2:0]  header_channel;
   logic [7:0]  header_start;
   logic [8:0]  header_end;
   logic [6:0]  header_count;
@@ -141,7 +161,7 @@ module oba_ingest_window
       header_reuse <= 1'b0;
     end else begin
       header_granted <= setup_go;
-      header_reuse <= setup_reuse && !header_go;
+      header_reuse <= setup_reuse;
     end
     header_channel <= setup_channel;
     header_start <= setup_start;
@@ -227,21 +247,24 @@ module oba_ingest_window
     end
   end
 
-  // Entries against Ne = w x Kc x W. Ne is at least 8, so the target minus one is ready, two cycles after the
-  // header, before the count can reach it.
+  // Entries against Ne = w x Kc x W. Ne is at least 8, so the target is ready, two cycles after the header, before
+  // the count can reach it.
   logic [12:0] capture_entries;
+  logic [12:0] capture_next;
   logic [9:0]  capture_product;
-  logic [12:0] capture_target_less_one;
+  logic [12:0] capture_target;
+
+  assign capture_next = capture_entries + 13'd1;
+  assign capture_target = capture_wide ? {capture_product[8:0], 4'd0} : {capture_product, 3'd0};
 
   always_ff @(posedge clk) begin
     capture_product <= 10'(capture_count) * 10'(capture_symbols);
-    capture_target_less_one <= (capture_wide ? {capture_product[8:0], 4'd0} : {capture_product, 3'd0}) - 13'd1;
     if (header_go) begin
       capture_entries <= 13'(entry_valid);
       capture_complete <= 1'b0;
     end else if (entry_valid) begin
-      capture_entries <= capture_entries + 13'd1;
-      capture_complete <= capture_entries == capture_target_less_one;
+      capture_entries <= capture_next;
+      capture_complete <= capture_next == capture_target;
     end
   end
 

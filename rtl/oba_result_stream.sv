@@ -106,13 +106,16 @@ module oba_result_stream (
   end
 
   // records leaving at the pins, typed by the first word's top four bits (2 burst, 3 window)
-  logic       pin_move;
-  logic       record_open;
-  logic [3:0] record_kind;
-  logic [3:0] moving_kind;
+  logic pin_move;
+  logic record_open;
+  logic record_window;
+  logic record_burst;
+  logic moving_window;
+  logic moving_burst;
 
   assign pin_move = res_tvalid && res_tready;
-  assign moving_kind = record_open ? record_kind : res_tdata[63:60];
+  assign moving_window = record_open ? record_window : res_tdata[63:60] == 4'd3;
+  assign moving_burst = record_open ? record_burst : res_tdata[63:60] == 4'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,14 +126,15 @@ module oba_result_stream (
       if (pin_move) begin
         record_open <= !res_tlast;
       end
-      window_sent <= pin_move && res_tlast && moving_kind == 4'd3;
-      burst_sent <= pin_move && res_tlast && moving_kind == 4'd2;
+      window_sent <= pin_move && res_tlast && moving_window;
+      burst_sent <= pin_move && res_tlast && moving_burst;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pin_move && !record_open) begin
-      record_kind <= res_tdata[63:60];
+      record_window <= res_tdata[63:60] == 4'd3;
+      record_burst <= res_tdata[63:60] == 4'd2;
     end
   end
 
