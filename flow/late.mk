@@ -54,8 +54,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # its 35,856 violations after the first iteration (pin access and end-of-line rules), while global routing left M4
 # to M7 at 17% use and less. Only this stage reads them; placement keeps the floorplan's 0.25 on every layer.
 export PRE_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_pre.tcl
-# repair buffers added at global routing join the supplies too (1,238 supply pins were left off in run r09)
-export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/supplies.tcl
+# After its repairs, the scan enable tree gets slew margin (flow/scripts/grt_post.tcl), and the buffers added at global
+# routing join the supplies (1,238 supply pins were left off in run r09)
+export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_post.tcl
 export POST_FILLCELL_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 # The detailed router writes its database after each pass (flow/scripts/drt_pre.tcl), since its whole run on this
 # block is longer than a working session on the machine (runs r18, r19 and r21).

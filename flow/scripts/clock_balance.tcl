@@ -607,8 +607,10 @@ foreach clock $leaf_clocks {
     if {!$early} {
       continue
     }
-    # A leaf net that also feeds a buffer (a far sinks' buffer hung on it) keeps its arrival: delay cells at its
-    # input would delay that buffer's registers as well, which may be the domain's latest already.
+    # A leaf net that also feeds a buffer (a far sinks' buffer or the tree builder's long-wire repair buffer hung
+    # on it) keeps its own arrival, since delay cells at its input would delay that buffer's registers as well,
+    # which may be the domain's latest already. Its registers get a buffer of their own, at their centre and fed
+    # from the leaf net, and that buffer takes the delay cells (run r28: such a leaf left clk_reg's skew at 101.4 ps).
     set feeds_buffer 0
     foreach iterm [[$block findNet $name] getITerms] {
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
@@ -616,10 +618,22 @@ foreach clock $leaf_clocks {
       }
     }
     if {$feeds_buffer} {
-      puts "clock balance: leaf net $name also feeds a buffer and keeps its arrival [balance_format $mean] ps"
-      continue
+      set loads [lmap entry [dict get $leaves $name] {sta::sta_to_db_pin [lindex $entry 0]}]
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set cells [balance_chain [$block findNet $name] $loads [list $buffer_master] \
+        [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      set leaf [lindex $cells 0]
+      puts "clock balance: leaf net $name also feeds a buffer; its [llength $loads] registers get their own\
+        buffer [$leaf getName] at [balance_format $mean] ps"
+    } else {
+      set leaf [[[$block findNet $name] getFirstOutput] getInst]
     }
-    set leaf [[[$block findNet $name] getFirstOutput] getInst]
     set goal [dict map {corner time} $latest {list [expr {$time - $::env(OBA_LEAF_BALANCE_WINDOW)}] $time}]
     lappend leaf_jobs [list "leaf [$leaf getName]" [$leaf findITerm A] [lmap entry [dict get $leaves $name] {lindex $entry 0}] \
       $clock $goal 1]
@@ -628,6 +642,7 @@ foreach clock $leaf_clocks {
     [llength [lsearch -all -index 3 $leaf_jobs $clock]] to delay"
 }
 if {[llength $leaf_jobs]} {
+  balance_update
   balance_run $leaf_jobs $delays $shortest
   foreach job $leaf_jobs {
     puts "clock balance: [lindex $job 0] outside its goal by [balance_format [balance_miss $job]] ps"
