@@ -103,7 +103,6 @@
       "+test=reset_reg +case=reset_reg",
       "+test=config +case=config",
       "+test=config2 +case=config2",
-      "+test=reuse +case=reuse",
       "+test=backpressure +case=backpressure",
       "+test=regs +case=regs",
       "+test=stress +case=stress"

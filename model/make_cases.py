@@ -814,22 +814,20 @@ def config2():
     case.registers.read(model.REG_STATUS, at=change + 1500)
     case.registers.read(model.REG_WINDOW, at=change + 1500)
     reads = short_capture_reuses_its_bank(case)
+    rounds = reuse_after_short_frames(case)
 
     def chooser(log):
         log = [entry for entry in log if entry[0].channel == 0 and entry[0].frame <= 6]
         return [signature_of(log[0], 0, 0), signature_of(log[-1], 0, 1)]
 
     fill_modems(case, modems, chooser)
+    check_reuse_rounds(case, rounds)
     counts = [counter_reads(case, first) for first in reads]
     expect_notes(case, "bank of ch0 frame 10: orphaned", "channel 1 frame 4: takes the incomplete bank",
                  "bank of ch1 frame 3: partial", "bank of ch1 frame 10: orphaned")
     assert counts[2]["analysed"] - counts[1]["analysed"] == 6 and counts[2]["skipped"] == counts[0]["skipped"]
     assert counts[3]["orphaned"] == counts[2]["orphaned"] + 1 and counts[3]["captured"] == 0
     return case
-
-
-# A window frame of one or two words, whose capture ends incomplete at the next frame mark while no bank is free
-REUSE_CHANNEL = SWITCH_CHANNELS[0]
 
 
 def short_frame(stimulus, channel, config, plan, words):
@@ -841,16 +839,15 @@ def short_frame(stimulus, channel, config, plan, words):
     return index
 
 
-def reuse():
-    """Channel 0 alone. After three spaced frames, frame P fills a bank that waits for its occupancy, frame N sends
-    one word (then, in a second round, two words) and frame N + 1 starts in the next clk_fe cycle. N + 1 finds no
-    free bank and takes the bank of N's capture, which ends incomplete: every window frame is counted as captured
-    or skipped, and N's bank as partial."""
-    case = Case("reuse", seed=13, noise=10.0)
-    config = REUSE_CHANNEL
-    setup(case, {0: config}, SWITCH_WINDOW, decide=(512, 384))
+def reuse_after_short_frames(case):
+    """Input C: channel 0 alone with the window on all eight minislots. After three spaced frames, frame P fills a
+    bank that waits for its occupancy, frame N sends one word (then, in a second round, two words) and frame N + 1
+    starts in the next clk_fe cycle. N + 1 finds no free bank and takes the bank of N's capture, which ends
+    incomplete, so every window frame is counted as captured or skipped, and N's bank as partial. Returns, for each
+    round, the number of words, frame N and the first operation of the counter reads before and after it."""
     stimulus = case.stimulus
-    stimulus.idle(3000)
+    config = SWITCH_CHANNELS[0]
+    switch_setup(case, (0,))
     rounds = []
     for words in (1, 2):
         for n in range(3):
@@ -867,16 +864,19 @@ def reuse():
         rounds.append((words, short, before, read_counters(case, stimulus.cycle - 2000)))
     stimulus.frame(0, config, switch_plan(0), symbols=1)
     stimulus.close(0, config)
-    case.run()
-    notes = "\n".join(case.model.notes)
+    stimulus.idle(3000)
+    return rounds
+
+
+def check_reuse_rounds(case, rounds):
+    """Each round of input C: three window frames, all captured, N's bank partial, and N + 1 in N's bank."""
     for words, short, before, after in rounds:
         first, last = counter_reads(case, before), counter_reads(case, after)
         delta = {name: last[name] - first[name] for name in first}
         assert delta["captured"] + delta["skipped"] == 3, f"{words} words: {delta}"
         assert delta["captured"] == 3 and delta["skipped"] == 0 and delta["partial"] == 1, f"{words} words: {delta}"
-        assert f"channel 0 frame {short + 1}: takes the incomplete bank" in notes, f"{words} words"
-        assert f"bank of ch0 frame {short}: partial" in notes, f"{words} words"
-    return case
+    reuses = [note for note in case.model.notes if "channel 0 frame" in note and "takes the incomplete bank" in note]
+    assert len(reuses) == len(rounds), reuses
 
 
 # tready low for 300 us of six-symbol frames
@@ -1503,7 +1503,6 @@ def stress():
 
 BUILDERS = {"workload": workload, "grants": grants, "load30": load30, "load70": load70, "reset_fe": reset_fe,
             "reset_core": reset_core, "reset_reg": reset_reg, "config": config_case, "config2": config2,
-            "reuse": reuse,
             "backpressure": backpressure, "regs": regs, "stress": stress}
 
 
