@@ -6,7 +6,8 @@ second reading of the plan against the requirements added rows 13 to 17, a revie
 reader who saw only the requirements, the plan and the change added rows 18 to 27, and a review of clk_reg's leaf
 balance and the clock gate input repeaters by a reader who saw the requirements, the architecture, the earlier
 review, the plan and the change added rows 28 to 32. Rows 33 to 36 are defects of the delivered design (run r26),
-found against the requirements and the specification and worked through with concrete inputs. Each row gives the
+found against the requirements and the specification and worked through with concrete inputs; rows 37 to 40 are a
+defect of that mend and what its layout (run r28) lost against run r26, found the same way. Each row gives the
 failing case, its
 severity, the fix that the plan now carries, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg; flow runs by their record in runs/.
@@ -322,3 +323,42 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        reset until then.
      - The crossing simulation with the delays that the constraints allow (tests/crossing), which fails on the
        register port of run r26.
+   * - 37
+     - Channel 0 alone (W = 8, M = 8, K = 6, window of all eight minislots): after three spaced frames, frame P fills a
+       bank that waits for its occupancy, frame N sends only the word of subcarrier 0, and frame N + 1 starts in the
+       next clk_fe cycle. N + 1 was counted neither as captured nor as skipped; with two words of N it was skipped.
+       The reuse request was made against the running capture (P's, complete) and then cancelled by N's header, or
+       refused while N's header went.
+     - moderate
+     - The request is made against the newest frame ahead in the pipeline: one in the setup stage, else one whose
+       header goes in that cycle, else the running capture. Whether that capture is incomplete is decided at the new
+       frame's header stage, and a header no longer cancels the request.
+     - Bench run config2, whose last part is this input with one word of N, then with two: CAPTURED +3, SKIPPED +0 and
+       PARTIAL +1 in each round. It fails on the RTL of run r28.
+   * - 38
+     - Run r28: one buffer of the scan enable tree, fanout19111 (BUFx2, 64 loads), had 0.446 ns of slew at its loads
+       after routing against the 0.32 ns limit. Global routing's repair sizes the tree's buffers to just meet the
+       limit on estimated wires, and its paths have so much slack that nothing looks at them again.
+     - minor
+     - After global routing's repairs every driver of the tree whose loads see more than 160 ps, half the limit,
+       takes the next larger cell of its family, up to eight steps (flow/scripts/grt_post.tcl).
+     - Sign-off electrical on the routed block of the next layout (runs/r29_signoff.rst).
+   * - 39
+     - Run r28: clk_reg's skew was 101.4 ps at the slow corner. One leaf also fed a long-wire repair buffer, so the
+       leaf balance kept the leaf's arrival, and its 24 flops stayed about 80 ps ahead of the latest leaf.
+     - minor
+     - The registers of such a leaf get a buffer of their own at their centre, fed from the leaf net, and that buffer
+       takes the delay cells (flow/scripts/clock_balance.tcl).
+     - The own clock report on the closing database of the next layout (runs/r29_signoff.rst).
+   * - 40
+     - Run r28: sign-off's rtl check failed on the synthesized netlist of the mended RTL (6,898 registers not proved
+       or not matched, 18 macro inputs), while equivalence with the final netlist and the bench on both netlists
+       passed. Checks on the synthesized netlists of run r26's RTL with one part of the mend at a time narrowed it to
+       one line: the frame store telling data words by bit 63 alone. With that line the check fails, with the line of
+       run r26 (a data word is any word that is not a header) it passes.
+     - minor
+     - The frame store takes data words as in run r26; an end word then also passes as data, but it frees the
+       filling bank in the same cycle, and a freed bank is filled again from its first entry. Why the check cannot
+       match the other netlist was not found.
+     - Sign-off rtl on the synthesized netlist of commit 6a34d1c and on the final netlist of the next layout; the bench
+       runs config and config2, which end captures with end words.

@@ -280,9 +280,11 @@ does either.
 A capture ends at its channel's next frame mark, and an unpaired last entry is dropped. Ingest counts the entries it
 writes against Ne, so it knows whether the ending capture is complete. If the frame mark starts no new capture, ingest
 writes an end word after the last entries. If it starts a new window frame of the same channel and no bank is free, the
-new frame takes the bank of the ending capture when that capture is incomplete, and its header names that bank. Ingest
-decides this at the header stage, once the ending capture's last entries are counted. Any other frame that finds no
-free bank is skipped whole and counted in SKIPPED.
+new frame takes the bank of the ending capture when that capture is incomplete, and its header names that bank. The
+ending capture is the channel's newest frame ahead in ingest's pipeline, even one whose header is still on its way, so
+a frame of one or two words followed at once by the next frame mark is handled like any other. Ingest decides this at
+the header stage, once the ending capture's last entries are counted. Any other frame that finds no free bank is
+skipped whole and counted in SKIPPED.
 
 A window frame that starts while another channel's capture is still running takes a free bank if there is one. Its
 header ends that capture, and the frame store discards that capture's bank if it is incomplete (PARTIAL). With no bank
