@@ -6,6 +6,9 @@
 # this design, is not needed.
 #  - Clock tuning, with OBA_ECO_FLAVOUR_TUNE = 1: flow/scripts/eco_clock.tcl's flavour swaps on early leaf drivers
 #    and on the scan legs' delay cells, none taken out.
+#  - Setup: for each endpoint under OBA_ECO_SETUP_MARGIN ps, the cells of its worst path (launch flop and data cells)
+#    one flavour faster, then the capture flop's clock driver one flavour slower (run r29: one clock gate enable
+#    at -8.2 ps).
 #  - Hold: for each endpoint under OBA_ECO_HOLD_MARGIN ps, the cells of its worst path (launch flop and data cells)
 #    one flavour slower, then the launch flop's clock driver one flavour slower and the capture flop's one faster.
 #  - Slew: for each pin over the limit, its net's driver one flavour faster, then that driver's own driver.
@@ -175,10 +178,73 @@ if {$::env(OBA_ECO_FLAVOUR_TUNE)} {
   eco_report "after the clock tuning"
 }
 
-# hold
+# setup
+proc eco_endpoint_setup { iterm } {
+  set path_ends [find_timing_paths -path_delay max -to [eco_clock_iterm_pin $iterm] -group_path_count 1 \
+                   -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    error "eco flavour: no setup path to [eco_iterm_name $iterm]"
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
 set shortfall_now [eco_hold_shortfall_sum]
 set setup_now [eco_worst_setup]
 set tried [dict create]
+set setup_misses {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 \
+                    -endpoint_path_count 1] {
+  set endpoint [sta::sta_to_db_pin [get_property $path_end endpoint]]
+  if {$endpoint eq "NULL"} {
+    puts "eco flavour: setup at a port: no cell to swap"
+    continue
+  }
+  lappend setup_misses $endpoint
+}
+puts [format "eco flavour: setup: %d endpoints under %.1f ps" [llength $setup_misses] $setup_margin]
+foreach endpoint $setup_misses {
+  set endpoint_name [eco_iterm_name $endpoint]
+  set measure [list eco_endpoint_setup $endpoint]
+  set path_end [lindex [find_timing_paths -path_delay max -to [eco_clock_iterm_pin $endpoint] -group_path_count 1 \
+                          -endpoint_path_count 1] 0]
+  set candidates {}
+  set capture [$endpoint getInst]
+  foreach point [lreverse [get_property $path_end points]] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || [$iterm getInst] eq $capture} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact [lmap c $candidates {lindex $c 0}] $inst] < 0} {
+      lappend candidates [list $inst faster "setup data"]
+    }
+  }
+  foreach pin_name {CLK} {
+    set clock_pin [$capture findITerm $pin_name]
+    if {$clock_pin ne "NULL"} {
+      set driver [eco_driver_of $clock_pin]
+      if {$driver ne "NULL"} {
+        lappend candidates [list $driver slower "setup capture clock"]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst direction label
+    if {[eco_endpoint_setup $endpoint] >= $setup_margin} {
+      break
+    }
+    set key "[$inst getName] [[$inst getMaster] getName] $direction"
+    if {[dict exists $tried $key]} {
+      continue
+    }
+    dict set tried $key 1
+    while {[eco_endpoint_setup $endpoint] < $setup_margin &&
+           [eco_try_swap $inst $direction $measure "$label of $endpoint_name"]} {}
+  }
+}
+puts [format "eco flavour: worst setup after the setup swaps %.1f ps" [eco_worst_setup]]
+
+# hold
+set setup_now [eco_worst_setup]
 for {set round 1} {$round <= 3} {incr round} {
   set shortfalls [eco_hold_shortfalls]
   puts [format "eco flavour: hold round %d: %d endpoints under %.1f ps" $round [llength $shortfalls] $hold_margin]
