@@ -148,7 +148,11 @@ set status [catch {
         if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
           continue
         }
+        # the tree builder's dummy loads (clkload*) drive nothing
         set output [[$inst getFirstOutput] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
         set registers 0
         set others 0
         foreach sink [$output getITerms] {
