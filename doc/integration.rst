@@ -6,18 +6,18 @@ it must provide around the block, and what is still open. Ports, registers and r
 Cusimanse-OBA interface, every pin as placed is listed in Cusimanse-OBA pins as built, and every timing exception
 with its reason in Cusimanse-OBA timing exceptions.
 
-The figures below come from run r28's closing database, built by one ``make signoff`` call from an empty build folder
-with its flavour ECO and judged by sign-off at commit f0f64d0 (runs/r28_signoff.rst), unless a figure names another
-run. That block is **not signed off** (see `Open items`_). Every timing figure rests on the fakeram macros'
-typical-only views, with a 10% derate on them, and every power and IR figure on their Liberty power, so all of these
-are estimates.
+The figures below come from run r29's closing database, built by one ``make signoff`` call from an empty build
+folder with the flavour ECO of commit e1a2828 and judged by sign-off at commit d621d78 (runs/r29_signoff.rst),
+unless a figure names another run. That block is **not signed off** (see `Open items`_). Every timing figure rests
+on the fakeram macros' typical-only views, with a 10% derate on them, and every power and IR figure on their Liberty
+power, so all of these are estimates.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views into build/handoff from the closing database (by default the final stage's
 ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``; ``CLOSING=...`` names another, such as an ECO's). It took
-about 13 minutes on two threads in run r28, nearly all of it in the six timing-model sessions, and a step runs again
+about 13 minutes on two threads in run r29, nearly all of it in the six timing-model sessions, and a step runs again
 only when the content of its inputs changes. Dates are cleared from the GDS and the SPEF, so a rebuild from the same
 database is byte-equal. ``make views`` copies the LEF and the timing models into views/, where they are committed
 and where sign-off's rebuilt check compares them with a fresh build.
@@ -44,10 +44,10 @@ the slow corner's clock-to-output times. They are written from each mode's SDC w
 arc includes the delay of an assumed driver, and the writer drops the derates, so the SoC applies its own. The
 delivered SDCs keep set_driving_cell and set_load as the block was signed off against them (a BUFx4 and 10 fF at
 every port) and end by propagating every clock. They need no sign-off helper. The timing-model sessions, which read
-each mode's constraints without set_driving_cell on run r28's closing database and its SPEF, gave in func +33.2 ps of
-setup at the slow corner and +7.0 ps of hold at the fast corner (sign-off on the same database: +33.2 ps of setup at
-the slow corner and +7.0 ps of hold at the fast one). In shift they gave +8.8 ps of hold at the slow corner on the
-scan inputs, where sign-off found +12.9 ps, from scan_in[5] into the first flop of chain 5.
+each mode's constraints without set_driving_cell on run r29's closing database and its SPEF, gave in func +9.0
+ps of setup at the slow corner and +2.8 ps of hold at the fast corner (sign-off on the same database: +9.0 ps
+of setup at the slow corner and +2.8 ps of hold at the fast one). In shift they gave +19.6 ps of hold
+at the slow corner, where sign-off found +25.3 ps at the slow corner.
 ``make docs`` regenerates the pin list and the exception table from the closing database and the constraints, and
 ``make docs-check`` fails when the committed pages differ from them.
 
@@ -62,29 +62,29 @@ capture pulses are taken from them.
 Each tree starts at its controller. Capture uses the functional trees, and in shift scan_clk passes all three
 controllers, so it reaches every scan flop through the three trees. The insertion delay below is the latest
 arrival at a register, and the skew the spread between registers, measured by scripts/clock_report.tcl on the
-closing database with extracted parasitics and 5% derate (run r28). The specification allows 350 ps and 80 ps;
+closing database with extracted parasitics and 5% derate (run r29). The specification allows 350 ps and 80 ps;
 the misses are open items.
 
 ========= ================ ====================== ======================
 Clock     Modes            Slow: insertion, skew  Fast: insertion, skew
 ========= ================ ====================== ======================
-clk_core  func, capture    546.5 ps, 79.1 ps      369.6 ps, 51.4 ps
-clk_fe    func, capture    308.3 ps, 44.1 ps      208.1 ps, 44.6 ps
-clk_reg   func, capture    406.3 ps, 101.4 ps     280.6 ps, 71.7 ps
-scan_clk  shift            603.3 ps, 129.2 ps     384.7 ps, 71.7 ps
+clk_core  func, capture    541.5 ps, 77.6 ps      372.3 ps, 58.1 ps
+clk_fe    func, capture    322.2 ps, 41.5 ps      220.4 ps, 42.0 ps
+clk_reg   func, capture    435.5 ps, 33.9 ps      294.4 ps, 26.3 ps
+scan_clk  shift            585.7 ps, 104.7 ps     384.8 ps, 58.1 ps
 ========= ================ ====================== ======================
 
 The timing models carry the insertion at each clock pin as a min and a max clock tree path, without derates. These
-are the rising-edge figures of the run r28 models, and the mean arrival at the registers that the model sessions
+are the rising-edge figures of the run r29 models, and the mean arrival at the registers that the model sessions
 report:
 
 ========= ====== ===================== ===================== ======================
 Clock     Mode   Slow: min, max        Fast: min, max        Mean arrival, slow/fast
 ========= ====== ===================== ===================== ======================
-clk_core  func   387.2 ps, 586.9 ps    271.0 ps, 400.8 ps    460.4 ps, 317.2 ps
-clk_fe    func   200.9 ps, 335.7 ps    129.3 ps, 230.3 ps    250.0 ps, 165.4 ps
-clk_reg   func   262.8 ps, 376.5 ps    184.8 ps, 260.2 ps    347.1 ps, 236.1 ps
-scan_clk  shift  406.5 ps, 567.9 ps    283.8 ps, 363.5 ps    492.2 ps, 331.6 ps
+clk_core  func   390.4 ps, 582.6 ps    273.9 ps, 397.2 ps    461.3 ps, 317.6 ps
+clk_fe    func   217.6 ps, 335.0 ps    145.5 ps, 229.7 ps    261.6 ps, 176.1 ps
+clk_reg   func   349.8 ps, 397.8 ps    239.0 ps, 273.2 ps    373.7 ps, 254.6 ps
+scan_clk  shift  409.7 ps, 551.0 ps    286.9 ps, 365.3 ps    489.0 ps, 331.0 ps
 ========= ====== ===================== ===================== ======================
 
 The max figure is the latest clock pin of any register, the controllers' own flops and the SRAMs included, which is
@@ -127,24 +127,24 @@ In shift every functional port and every scan port has 2 ns of input and output 
 resets, scan_en and test_capture_sel are bounded by one scan_clk period. In func test_mode is held at 0, and in
 capture test_mode at 1 and scan_en at 0.
 
-At the clock pins, the func models of run r28 give these figures (capture's port arcs are the same, outputs at 10
+At the clock pins, the func models of run r29 give these figures (capture's port arcs are the same, outputs at 10
 fF, no derates). A negative setup time means that the data may arrive after the clock edge at the pin, and the hold
 time says how long after that edge it must stay:
 
 =============================== ============================ ============================
 Ports                           Slow                         Fast
 =============================== ============================ ============================
-fe_valid, fe_data (clk_fe)      setup -15.9 ps, hold 148.6   setup -59.5 ps, hold 111.2
-res_tready (clk_core)           setup -135.4 ps, hold 353.1  setup -107.4 ps, hold 239.6
-reg_* inputs (clk_reg)          setup -81.9 ps, hold 216.6   setup -114.7 ps, hold 172.1
-res_* outputs (clk_core)        clock to output 700 to 891   clock to output 444 to 538
-reg_ack, reg_rdata (clk_reg)    clock to output 516 to 596   clock to output 325 to 357
-scan_out (its chain's clock)    clock to output 496 to 738   clock to output 322 to 459
+fe_valid, fe_data (clk_fe)      setup -30.3 ps, hold 157.7   setup -67.6 ps, hold 125.9
+res_tready (clk_core)           setup -144.8 ps, hold 354.7  setup -121.8 ps, hold 250.6
+reg_* inputs (clk_reg)          setup -101.7 ps, hold 237.3  setup -121.7 ps, hold 187.2
+res_* outputs (clk_core)        clock to output 718 to 860   clock to output 452 to 527
+reg_ack, reg_rdata (clk_reg)    clock to output 540 to 649   clock to output 339 to 386
+scan_out (its chain's clock)    clock to output 480 to 717   clock to output 321 to 462
 =============================== ============================ ============================
 
 All figures are in ps, the worst over each group's pins and edges. In the shift models scan_in has a setup of
--191.7 ps and a hold of 404.3 ps against scan_clk at the slow corner (-146.7 and 267.1 ps fast), and scan_out a
-clock to output of 642 to 925 ps (407 to 630 ps fast).
+-185.4 ps and a hold of 394.9 ps against scan_clk at the slow corner (-130.5 and 270.4 ps fast), and scan_out a
+clock to output of 670 to 877 ps (427 to 619 ps fast).
 
 The front end has no back-pressure. The stream may be held off for any time: analysis stalls, and occupancy records
 that find no room are dropped and counted.
@@ -185,28 +185,28 @@ VSS   x = 48.637 + 50 i (i = 0 to 5), y = 11.805, 61.805, 111.805,     24
       161.805
 ===== ================================================================ ===========
 
-With these feeds the static drop of run r28 is 1.84% (12.9 mV) on VDD and 2.70% (18.9 mV) on VSS, against 3% (21 mV
-at the typical corner), worst on both rails at the first error memory of the hypothesis stage
-(u_analysis.u_hypothesis.g_error_ram[0]) near the east edge (estimates:
+With these feeds the static drop of run r29 is 2.04% (14.3 mV) on VDD and 2.89% (20.3 mV) on VSS, against 3% (21 mV
+at the typical corner), worst on VDD at a clk_fe tree buffer near the west edge (clkbuf_3_1_0_fe_clock_regs) and on
+VSS at a clk_core tree buffer near the east edge (clkbuf_1_0__f_clktap_net_15_regs) (estimates:
 the check counts the 18 SRAMs at their Liberty power on the workload plus the 1.5 mW each that the specification
 takes). The SoC's own drop comes on top of the block's, so the SoC must share the limit between the two levels.
 
-Power on the bench's workload at the typical corner is 116.1 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
-SRAM that sign-off adds to Liberty's figure; clock network 22.6 mW, registers 12.4 mW, logic 2.2 mW, leakage 2.7
+Power on the bench's workload at the typical corner is 116.4 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
+SRAM that sign-off adds to Liberty's figure; clock network 23.0 mW, registers 12.4 mW, logic 2.2 mW, leakage 2.7
 mW), an estimate for the same reason. The models give the leakage at their corner, 4.76 mW at the slow corner and
-2.53 mW at the fast one, and an area of 33,753 um2 (cells and macros; run r28).
+2.53 mW at the fast one, and an area of 33,796 um2 (cells and macros; run r29).
 
 Test
 ----
 
 test_mode is 1 in every test mode and 0 in functional operation. There are 52 scan chains, between scan_in[k] and
-scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r28):
+scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r29):
 
 ========= ======= =========================================================== ========== ======
 Domain    Chains  Chains (k)                                                  Flops each Flops
 ========= ======= =========================================================== ========== ======
-clk_core  40      every k not listed below                                    428, 429   17,122
-clk_fe    10      5, 16, 23, 30, 35, 38, 41, 43, 45, 50                       432, 433   4,328
+clk_core  40      every k not listed below                                    428        17,120
+clk_fe    10      5, 15, 23, 30, 35, 38, 41, 43, 45, 50                       431, 432   4,318
 clk_reg   2       46, 49                                                      336, 337   673
 ========= ======= =========================================================== ========== ======
 
@@ -243,47 +243,36 @@ test_capture_sel names then opens its gate, for exactly two functional cycles, a
 rises. Only one domain is pulsed in a capture, so no path launched in one domain is captured in another, and the
 SoC's test constraints must keep the same exclusion. The pulse simulation of the three controllers (tests/pulse)
 shows exactly two pulses at the selected controller and none at the others in all 192 captures of its run, at 48
-phase offsets, with no pulse narrower than half a period (PULSE PASS, run r28). Sign-off's crossings rule does not
+phase offsets, with no pulse narrower than half a period (PULSE PASS, run r29). Sign-off's crossings rule does not
 accept a logically exclusive group without a shared clock mux, so that item stands open as a fault of the tool with
 the simulation in its place (see below).
 
 Open items
 ----------
 
-Run r28's sign-off of this database gave ``SIGNOFF OPEN oba (not signed off)``, with 28 checks passed and three open
-(rtl, electrical and constrained), each only on rows of the pending list. No check failed. Every slack item of every
-mode and corner passed (63 of 63), and the rebuilt check found the views in views/ to be this database's. Frozen,
-antenna and levels do not apply to this block. The project's own checks passed 13 and left clock_tree open
-(runs/r28_signoff.rst). The open items stand in the pending list with the figures below, and the SoC should plan
-with these figures.
+Run r29's sign-off of this database gave ``SIGNOFF OPEN oba (not signed off)``, with 29 checks passed and one open
+(constrained), only on a row of the pending list. Every slack item of every mode and corner passed (63 of 63), and
+the rebuilt check found the views in views/ to be this database's. Frozen, antenna and levels do not apply to this
+block. The project's own checks left clock_tree open (runs/r29_signoff.rst). The open items stand in the pending
+list with the figures below, and the SoC should plan with these figures.
 
 ============================== =========================================================================================
-Item                           Figure (run r28) and state
+Item                           Figure (run r29) and state
 ============================== =========================================================================================
-Clock insertion and skew       clk_core 546.5 ps, clk_reg 406.3 ps and scan_clk in shift 603.3 ps of insertion at the
-                               slow corner against 350 ps, and clk_core 369.6 ps and scan_clk 384.7 ps at the fast
-                               corner. Skew is 101.4 ps in clk_reg and 129.2 ps in shift at the slow corner against 80
-                               ps, because one clk_reg leaf also feeds a long-wire repair buffer and keeps its early
-                               arrival (see `Clocks`_).
-Scan enable slew               65 pins over the 0.32 ns slew limit at the slow corner (worst 0.446 ns) and 30 at the
-                               typical one, in every mode, all on one net of the scan enable's tree. Its driver
-                               (fanout19111, a BUFx2 that is already SLVT) has 64 loads in the estimator, so a larger
-                               buffer needs new wires. The net is constant in every mode, so no timed path uses the
-                               slew.
-RTL comparison                 6,898 of 22,311 registers' next states differ from the RTL or are not matched, and 18
-                               address inputs of u_estimator.u_coef_ram differ. Holding the scan enable does not change
-                               this. Equivalence of the final netlist with the synthesized one (6 of 6) and the
-                               gate-level bench on both netlists (24 of 24) pass. The cause is not found.
-Starting utilization           53.04% (31,185 um2 of synthesized cells and macros over a 58,799 um2 core) against the
+Clock insertion and skew       clk_core 541.5 ps, clk_reg 435.5 ps and scan_clk in shift 585.7 ps of insertion at the
+                               slow corner against 350 ps, and clk_core 372.3 ps and scan_clk 384.8 ps at the fast
+                               corner. Skew is 104.7 ps in shift at the slow corner against 80 ps, mostly from the scan
+                               legs' delay cells, which cannot match both corners (see `Clocks`_).
+Starting utilization           53.05% (31,191 um2 of synthesized cells and macros over a 58,799 um2 core) against the
                                specification's 53%, which the check holds as 52.5 to 53.0%. The block was placed and
                                routed at it with no global-route overflow and no router violation.
 Capture crossings              Sign-off's rule rejects the one logically exclusive group (tool item). It was tried again
-                               on run r28's block and still fails there. The pulse simulation stands in.
-Size                           104,723 standard cells on the routed block, about twice the planned 50,000
+                               on run r29's block and still fails there. The pulse simulation stands in.
+Size                           104,940 standard cells on the routed block, about twice the planned 50,000
 ============================== =========================================================================================
 
-Setup and hold pass in every mode and at every corner (worst setup +33.2 ps at the slow corner, worst hold +7.0 ps
-at the fast corner), all estimates. The README also lists these known weaknesses, which the SoC should know of:
+Setup and hold pass in every mode and at every corner (worst setup +9.0 ps at the slow corner, worst hold +2.8 ps at
+the fast corner), all estimates. The README also lists these known weaknesses, which the SoC should know of:
 
 - With the DECIDE floor at its reset value of 0, a clean 4096-QAM minislot is graded order 0 about half the time, so
   software must set the floor.

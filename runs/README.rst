@@ -43,4 +43,5 @@ r25   Release run, clk_reg leaf balance   sign-off     +29.9      0            -
 r26   Release run, scan_in hold margin    sign-off     +34.2      0            +5.2      0          0      17,197
 r27   r26 repeated at 302be2f             sign-off     +34.2      0            +5.2      0          0      17,197
 r28   Four design mends, from empty       sign-off     +33.2      0            +7.0      0          0      17,237
+r29   Bank reuse, SE slew, clk_reg leaf   sign-off     +9.0       0            +2.8      0          0      17,280
 ===== =================================== ============ ========== ============ ========= ========== ====== ===========
