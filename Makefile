@@ -76,7 +76,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/outline.tcl
 PLACE_INPUTS = flow/config.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
 LATE_INPUTS = flow/config.mk flow/late.mk flow/orfs.mk flow/sdc/oba_flow.sdc flow/scripts/supplies.tcl
 CTS_INPUTS = $(LATE_INPUTS) flow/scripts/cts_pre.tcl flow/scripts/scan_chains.tcl flow/scripts/clock_trunk.tcl \
-	flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl
+	flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_procs.tcl
 FINAL_INPUTS = $(LATE_INPUTS) flow/scripts/layer_rc.tcl
 ECO_INPUTS = $(LATE_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_lib.tcl \
 	flow/scripts/eco_route.tcl flow/scripts/eco_flavour.tcl flow/scripts/eco_apply.tcl
@@ -104,7 +104,7 @@ $(eval $(call stage,floorplan,synth,$(RESULTS)/1_synth.odb,$(FLOORPLAN_INPUTS),$
 $(eval $(call stage,place-global,floorplan,$(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,place-global,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-4_1_cts do-4_cts,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS)))
-$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS) flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl,$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS) $(GRT_REPAIR_VARS)))
+$(eval $(call stage,route-global,cts,$(RESULTS)/4_cts.odb,$(LATE_INPUTS) flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl flow/scripts/scan_legs.tcl flow/scripts/clock_procs.tcl,$(RESULTS)/5_1_grt.odb,do-5_1_grt,$(LATE_CORES),$(LATE_PLACE_VARS) $(LATE_REPAIR_VARS) $(GRT_REPAIR_VARS)))
 $(eval $(call stage,route,route-global,$(RESULTS)/5_1_grt.odb,$(LATE_INPUTS) flow/scripts/drt_pre.tcl,$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(ROUTE_VARS)))
 ifeq ($(CLOSING_VARIANT),eco)
 $(eval $(call stage,final,eco,$(ECO_RESULTS)/5_route.odb,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FINAL_CORES),FLOW_VARIANT=eco))

@@ -45,6 +45,12 @@ export OBA_GATE_INPUT_REPEATER = BUFx4_ASAP7_75t_R
 # also set the only hold miss before the ECO. clk_core's and clk_fe's trees meet the skew target without this.
 export OBA_LEAF_BALANCE_CLOCKS = clk_reg
 export OBA_LEAF_BALANCE_WINDOW = 20
+# Domains whose padded branches are trimmed back towards the latest register behind no padding, and the skew that a
+# trim beyond the domain's window may leave (flow/scripts/clock_balance.tcl): clk_core's latest registers sit behind
+# the tree builder's padding. The bound keeps 10 ps of the 80 ps target for the gap between the tree step's
+# estimates and the routed block.
+export OBA_PAD_TRIM_CLOCKS = clk_core
+export OBA_PAD_TRIM_SKEW = 70
 # Port budgets follow the built tree, so repair waits for the post hook, which
 # reads the constraints again with clock_tree_built set.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -54,8 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # its 35,856 violations after the first iteration (pin access and end-of-line rules), while global routing left M4
 # to M7 at 17% use and less. Only this stage reads them; placement keeps the floorplan's 0.25 on every layer.
 export PRE_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_pre.tcl
-# After its repairs, the scan enable tree gets slew margin (flow/scripts/grt_post.tcl), and the buffers added at global
-# routing join the supplies (1,238 supply pins were left off in run r09)
+# After its repairs, the scan enable tree gets slew margin and the scan legs are set again on the routed estimates
+# (flow/scripts/grt_post.tcl and scan_legs.tcl), and the buffers added at global routing join the supplies (1,238
+# supply pins were left off in run r09)
 export POST_GLOBAL_ROUTE_TCL = $(OBA_FLOW)/scripts/grt_post.tcl
 export POST_FILLCELL_TCL = $(OBA_FLOW)/scripts/supplies.tcl
 # The detailed router writes its database after each pass (flow/scripts/drt_pre.tcl), since its whole run on this

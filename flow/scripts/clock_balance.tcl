@@ -6,99 +6,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set balance_slew_target 60
 set ::balance_index 0
-
-# Parasitics of the changed nets, and arrivals everywhere, which the path iterators below read
-proc balance_update {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-
-# Late arrival of each clock's rising edge at a pin, in ps: {clock {corner ps}}
-proc balance_arrivals {pin} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-      continue
-    }
-    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
-    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
-      dict set found $clock $corner $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
-# Arrival of one clock at a pin by corner, or an error where it does not arrive
-proc balance_arrival {pin clock} {
-  set found [balance_arrivals $pin]
-  if {![dict exists $found $clock]} {
-    error "clock balance: $clock does not reach [get_full_name $pin]"
-  }
-  return [dict get $found $clock]
-}
-
-proc balance_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc balance_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Mean of several {corner ps} dicts, by corner
-proc balance_mean_arrival {arrivals} {
-  set times {}
-  foreach arrival $arrivals {
-    dict for {corner time} $arrival {
-      dict lappend times $corner $time
-    }
-  }
-  return [dict map {corner values} $times {balance_mean $values}]
-}
-
-# Cells in series from a net to a set of loads, placed at one point; returns the cells
-proc balance_chain {source loads masters x y} {
-  set block [ord::get_db_block]
-  set net $source
-  set cells {}
-  foreach master_name $masters {
-    incr ::balance_index
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbal_$::balance_index]
-    set output [odb::dbNet_create $block clkbal_net_$::balance_index]
-    $output setSigType CLOCK
-    $cell setLocation [expr {int($x)}] [expr {int($y)}]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    lappend cells $cell
-    set net $output
-  }
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  return $cells
-}
-
-# Takes a chain out again and puts its loads back on its source net
-proc balance_unchain {cells} {
-  set source [[[lindex $cells 0] findITerm A] getNet]
-  set last [[[lindex $cells end] findITerm Y] getNet]
-  foreach load [$last getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $source
-    }
-  }
-  foreach cell $cells {
-    set output [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-  }
-}
+set ::balance_parasitics -placement
+source $::env(OBA_FLOW)/scripts/clock_procs.tcl
 
 # The cells whose counts come nearest a delay window {corner {low high}} at every corner at once: the largest miss
 # over the corners is made smallest, then the number of cells. With ceiling set, no mix may pass the window's top.
@@ -159,14 +68,6 @@ proc balance_format_window {window} {
   dict for {corner bounds} $window {
     lassign $bounds low high
     lappend words [expr {abs($high - $low) < 0.05 ? [format "%s %.1f" $corner $low] : [format "%s %.1f to %.1f" $corner $low $high]}]
-  }
-  return [join $words ", "]
-}
-
-proc balance_format {arrival} {
-  set words {}
-  dict for {corner time} $arrival {
-    lappend words [format "%s %.1f" $corner $time]
   }
   return [join $words ", "]
 }
@@ -232,31 +133,7 @@ proc balance_distance {net x y {skip {}}} {
 }
 
 # The functional clock behind each controller and the controller's scan leg
-set scan_clock [get_clocks scan_clk]
-set controllers {}
-foreach controller $::env(OBA_CLOCK_CONTROLLERS) {
-  set mux [$block findInst $controller.u_mux.u_cell]
-  set scan_leg NULL
-  set functional_clock ""
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set clocks [get_property [balance_pin $iterm] clocks]
-    if {[llength $clocks] != 1} {
-      continue
-    }
-    if {[get_name $clocks] eq "scan_clk"} {
-      set scan_leg $iterm
-    } else {
-      set functional_clock [get_name $clocks]
-    }
-  }
-  if {$scan_leg eq "NULL" || $functional_clock eq ""} {
-    error "clock balance: no scan leg or functional clock found at $controller.u_mux.u_cell"
-  }
-  dict set controllers $functional_clock [list $controller $scan_leg]
-}
+set controllers [balance_controllers]
 
 # register clock pins by functional clock, with their arrivals
 proc balance_registers {controllers} {
@@ -322,28 +199,6 @@ proc balance_slack {pins side} {
     dict set found $corner $worst
   }
   return $found
-}
-
-# Per-stage delay of each delay cell by corner, from a chain of its own hung on a clock net for the measurement
-proc balance_calibrate {source masters x y} {
-  set length 4
-  set chains {}
-  foreach master $masters {
-    dict set chains $master [balance_chain $source {} [lrepeat [expr {$length + 1}] $master] $x $y]
-  }
-  balance_update
-  set clock [get_name [lindex [get_property [balance_pin [[lindex [dict get $chains [lindex $masters 0]] 0] findITerm A]] clocks] 0]]
-  set delays {}
-  dict for {master cells} $chains {
-    set first [balance_arrival [balance_pin [[lindex $cells 0] findITerm A]] $clock]
-    set last [balance_arrival [balance_pin [[lindex $cells end] findITerm A]] $clock]
-    dict for {corner time} $first {
-      dict set delays $master $corner [expr {([dict get $last $corner] - $time) / $length}]
-    }
-    puts "clock balance: $master [balance_format [dict get $delays $master]] ps a stage"
-    balance_unchain $cells
-  }
-  return $delays
 }
 
 # How far a job's mean arrival lies outside its window, by corner: positive where it is early
@@ -424,6 +279,282 @@ lassign [[$calibration_leg getInst] getLocation] x y
 set delays [balance_calibrate [$calibration_leg getNet] $delay_masters $x $y]
 set shortest [tcl::mathfunc::min {*}[concat {*}[lmap {master corners} $delays {dict values $corners}]]]
 balance_update
+
+# padding trim
+# The tree builder pads shallow branches with buffers of its own (delaybuf_*) to the latency of the deepest branch as
+# its own delay model sees it. Where that model and the timer disagree, a padded branch comes out later than every
+# register behind no padding, and it, not the tree's depth, sets the domain's insertion. In the domains that
+# OBA_PAD_TRIM_CLOCKS names, while the latest register lies behind padding and after the latest unpadded register at
+# some corner, padding is taken out, a cell at a time on each register's path and the arrivals read again after each
+# round, its loads moved to its input net:
+#  1. For each register in that state, latest first, the padding cell nearest it whose removal leaves every register
+#     below it no earlier than the domain's earliest at every corner; the domain's skew can only narrow.
+#  2. Where the latest register has no such cell (its padding sits above a subtree whose own registers spread to near
+#     the domain's earliest), the padding cell nearest it whose removal leaves the domain's skew within
+#     OBA_PAD_TRIM_SKEW ps, or no wider than it is, at every corner, alone in its round.
+#  3. Failing both, its leaf buffer, where it drives registers only, is split in two: half of its registers (split at
+#     the median of the wider side) go to a buffer of the same cell at their centre, fed from the leaf's input net,
+#     and the leaf moves to the centre of the rest. A leaf with a long wire and many loads is the slow stage of such
+#     a branch; but the new buffer also loads the net above, so the split is undone, and the trim ends, where it
+#     leaves the domain's latest register later at any corner.
+# The repair that follows mends the timing that the earlier arrivals change.
+
+# padding cells on a clock pin's path, nearest first, up to the controller
+proc trim_padding {iterm} {
+  set found {}
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[lsearch -exact $::env(OBA_CLOCK_CONTROLLERS) [lindex [split [$cell getName] .] 0]] >= 0} {
+      break
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$cell findITerm CLK]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      if {[string match delaybuf_* [$cell getName]]} {
+        lappend found $cell
+      }
+      set iterm [$cell findITerm A]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# latest and earliest arrival by corner over register entries {pin arrival padding}, leaving out those behind a cell
+proc trim_extremes {entries {skip ""}} {
+  set latest {}
+  set earliest {}
+  foreach entry $entries {
+    lassign $entry pin arrival padding
+    if {$skip ne "" && [lsearch -exact $padding $skip] >= 0} {
+      continue
+    }
+    dict for {corner time} $arrival {
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+        dict set latest $corner $time
+      }
+      if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} {
+        dict set earliest $corner $time
+      }
+    }
+  }
+  return [list $latest $earliest]
+}
+
+# the delay that taking a padding cell out saves, by corner
+proc trim_saving {cell clock} {
+  set input [balance_arrival [balance_pin [$cell findITerm A]] $clock]
+  return [dict map {corner time} [balance_arrival [balance_pin [$cell findITerm Y]] $clock] {
+    expr {$time - [dict get $input $corner]}
+  }]
+}
+
+proc trim_remove {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+set trim_clocks [expr {[info exists ::env(OBA_PAD_TRIM_CLOCKS)] ? $::env(OBA_PAD_TRIM_CLOCKS) : {}}]
+foreach clock $trim_clocks {
+  if {![dict exists $registers $clock]} {
+    error "clock balance: no registers of $clock for the padding trim"
+  }
+  set removed 0
+  set split {}
+  for {set round 1} {$round <= 12} {incr round} {
+    # each register's arrival and padding
+    set entries {}
+    set natural {}
+    foreach entry [dict get $registers $clock] {
+      lassign $entry pin arrival
+      set padding [trim_padding [sta::sta_to_db_pin $pin]]
+      lappend entries [list $pin $arrival $padding]
+      if {![llength $padding]} {
+        dict for {corner time} $arrival {
+          if {![dict exists $natural $corner] || $time > [dict get $natural $corner]} {
+            dict set natural $corner $time
+          }
+        }
+      }
+    }
+    if {![dict size $natural]} {
+      error "clock balance: every register of $clock is behind padding"
+    }
+    lassign [trim_extremes $entries] latest earliest
+    # each padding cell's registers: earliest and latest arrival by corner
+    set below {}
+    foreach entry $entries {
+      lassign $entry pin arrival padding
+      foreach cell $padding {
+        dict for {corner time} $arrival {
+          if {![dict exists $below $cell low $corner] || $time < [dict get $below $cell low $corner]} {
+            dict set below $cell low $corner $time
+          }
+          if {![dict exists $below $cell high $corner] || $time > [dict get $below $cell high $corner]} {
+            dict set below $cell high $corner $time
+          }
+        }
+      }
+    }
+    # registers by how far they lie after the latest unpadded register, latest first
+    set late {}
+    foreach entry $entries {
+      lassign $entry pin arrival padding
+      set excess [tcl::mathfunc::max {*}[lmap {corner time} $arrival {expr {$time - [dict get $natural $corner]}}]]
+      if {$excess > 0.5 && [llength $padding]} {
+        lappend late [list $excess $entry]
+      }
+    }
+    set late [lsort -real -decreasing -index 0 $late]
+    if {![llength $late] || [llength [lindex $late 0 1 2]] == 0} {
+      break
+    }
+
+    # 1. cells whose registers stay within the domain's window
+    set chosen {}
+    set touched {}
+    foreach item $late {
+      lassign [lindex $item 1] pin arrival padding
+      set overlap 0
+      foreach cell $padding {
+        if {[dict exists $touched $cell]} {
+          set overlap 1
+        }
+      }
+      if {$overlap} {
+        continue
+      }
+      set pick ""
+      foreach cell $padding {
+        set saving [trim_saving $cell $clock]
+        set fits 1
+        dict for {corner time} [dict get $below $cell low] {
+          if {$time - [dict get $saving $corner] < [dict get $earliest $corner]} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          set pick $cell
+          break
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      lappend chosen $pick
+      foreach cell $padding {
+        dict set touched $cell 1
+      }
+    }
+    set how "within the domain's window"
+
+    # 2. the latest register alone, within the skew bound
+    if {![llength $chosen]} {
+      lassign [lindex $late 0 1] pin arrival padding
+      foreach cell $padding {
+        set saving [trim_saving $cell $clock]
+        lassign [trim_extremes $entries $cell] rest_latest rest_earliest
+        set fits 1
+        dict for {corner time} $latest {
+          set skew [expr {$time - [dict get $earliest $corner]}]
+          set new_latest [expr {max([dict get $rest_latest $corner], [dict get $below $cell high $corner] - [dict get $saving $corner])}]
+          set new_earliest [expr {min([dict get $rest_earliest $corner], [dict get $below $cell low $corner] - [dict get $saving $corner])}]
+          if {$new_latest - $new_earliest > max($::env(OBA_PAD_TRIM_SKEW), $skew)} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          lappend chosen $cell
+          set how "within the skew bound"
+          break
+        }
+      }
+    }
+
+    if {[llength $chosen]} {
+      foreach cell $chosen {
+        trim_remove $cell
+      }
+      incr removed [llength $chosen]
+      puts "clock balance: $clock padding trim round $round: [llength $chosen] cells out ($how), latest unpadded register at\
+        [balance_format $natural] ps, latest register [format %.1f [lindex $late 0 0]] ps after it"
+      balance_update
+      set registers [balance_report "trim $round" $controllers]
+      continue
+    }
+
+    # 3. the latest register's leaf split
+    set blocked_pin [lindex $late 0 1 0]
+    set leaf_net [[sta::sta_to_db_pin $blocked_pin] getNet]
+    set driver [$leaf_net getFirstOutput]
+    set loads {}
+    set registers_only 1
+    foreach iterm [$leaf_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    set name [get_full_name $blocked_pin]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || !$registers_only || \
+      [llength $loads] < 4 || [dict exists $split [$leaf_net getName]]} {
+      puts "clock balance: $clock's latest padded register $name has no padding that can go and no leaf to split"
+      break
+    }
+    set leaf [$driver getInst]
+    set location [$leaf getLocation]
+    lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}]] kept moved
+    set cells [balance_chain [[$leaf findITerm A] getNet] [lmap load $moved {lindex $load 0}] \
+      [list [[$leaf getMaster] getName]] {*}[centre $moved]]
+    $leaf setLocation {*}[lmap value [centre $kept] {expr {int($value)}}]
+    dict set split [$leaf_net getName] 1
+    balance_update
+    set registers [balance_report "trim $round" $controllers]
+    lassign [trim_extremes [lmap entry [dict get $registers $clock] {list {*}[lrange $entry 0 1] {}}]] split_latest
+    set worse 0
+    dict for {corner time} $split_latest {
+      if {$time > [dict get $latest $corner] + 0.05} {
+        set worse 1
+      }
+    }
+    if {$worse} {
+      set new_net [[[lindex $cells 0] findITerm Y] getNet]
+      foreach load $moved {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $leaf_net
+      }
+      odb::dbInst_destroy [lindex $cells 0]
+      odb::dbNet_destroy $new_net
+      $leaf setLocation {*}$location
+      puts "clock balance: $clock padding trim round $round: splitting the leaf [$leaf getName] of the latest register\
+        $name made the latest register [balance_format $split_latest] ps; undone, and the trim ends"
+      balance_update
+      set registers [balance_report "trim $round undone" $controllers]
+      break
+    }
+    puts "clock balance: $clock padding trim round $round: the latest register $name has no padding that can go; its\
+      leaf [$leaf getName] split, [llength $moved] of its [llength $loads] registers onto [[lindex $cells 0] getName]"
+  }
+  puts "clock balance: $clock padding trim took out $removed cells and split [dict size $split] leaves"
+}
 
 # far leaf sinks
 # The tree builder sometimes puts a register into a leaf cluster far from the rest (run r13: the clk_reg reset
@@ -610,7 +741,7 @@ foreach clock $leaf_clocks {
     # A leaf net that also feeds a buffer (a far sinks' buffer or the tree builder's long-wire repair buffer hung
     # on it) keeps its own arrival, since delay cells at its input would delay that buffer's registers as well,
     # which may be the domain's latest already. Its registers get a buffer of their own, at their centre and fed
-    # from the leaf net, and that buffer takes the delay cells (run r28: such a leaf left clk_reg's skew at 101.4 ps).
+    # from the leaf net, and that buffer takes the delay cells; left undelayed, such a leaf sets the domain's skew.
     set feeds_buffer 0
     foreach iterm [[$block findNet $name] getITerms] {
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
@@ -653,7 +784,8 @@ if {[llength $leaf_jobs]} {
 # scan legs
 # In shift scan_clk reaches each domain's registers through its controller's multiplexer, so each domain's tree
 # adds its own depth. The domains whose mean arrival in shift is earlier than the latest domain's get delay cells
-# on their multiplexer's scan input, which func never passes.
+# on their multiplexer's scan input, which func never passes. These chains are set from placement estimates; after
+# global routing, flow/scripts/scan_legs.tcl sets them again on the routed estimates.
 set shift_means {}
 dict for {clock entries} $registers {
   set arrivals {}

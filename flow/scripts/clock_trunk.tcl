@@ -4,30 +4,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set controller_gate [$block findInst $::env(OBA_TRUNK_CONTROLLER).u_gate.u_cell]
 set root [[$controller_gate findITerm GCLK] getNet]
-
-# Splits loads ({iterm x y} triples) at the median of the wider side until each part holds at most limit loads.
-proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
-}
-
-proc centre {loads} {
-  set x 0
-  set y 0
-  foreach load $loads {
-    set x [expr {$x + [lindex $load 1]}]
-    set y [expr {$y + [lindex $load 2]}]
-  }
-  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-}
+source $::env(OBA_FLOW)/scripts/clock_procs.tcl
 
 proc input_loads {net} {
   set loads {}

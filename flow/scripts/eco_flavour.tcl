@@ -7,8 +7,7 @@
 #  - Clock tuning, with OBA_ECO_FLAVOUR_TUNE = 1: flow/scripts/eco_clock.tcl's flavour swaps on early leaf drivers
 #    and on the scan legs' delay cells, none taken out.
 #  - Setup: for each endpoint under OBA_ECO_SETUP_MARGIN ps, the cells of its worst path (launch flop and data cells)
-#    one flavour faster, then the capture flop's clock driver one flavour slower (run r29: one clock gate enable
-#    at -8.2 ps).
+#    one flavour faster, then the capture flop's clock driver one flavour slower.
 #  - Hold: for each endpoint under OBA_ECO_HOLD_MARGIN ps, the cells of its worst path (launch flop and data cells)
 #    one flavour slower, then the launch flop's clock driver one flavour slower and the capture flop's one faster.
 #  - Slew: for each pin over the limit, its net's driver one flavour faster, then that driver's own driver.

@@ -1,13 +1,13 @@
-# After global routing's repairs: margin on the scan enable tree, then the supplies of the cells that the stage added
+# After global routing's repairs: margin on the scan enable tree, the scan legs set again, then the supplies of the
+# cells that the stage added
 #
 # The scan enable (the kit AND of test_mode and scan_en) reaches 22,123 scan flops and every design clock gate through
 # a buffer tree that the design repairs size to just meet the slew limit on estimated wires; its paths have ample
-# slack, so timing repair leaves it alone. In run r28 one of its buffers (fanout19111, BUFx2, 64 loads) came out at
-# 0.446 ns on the routed wires against the 0.32 ns limit. Each driver in the tree whose loads see more than
-# OBA_SE_SLEW_TARGET ps on global routing's parasitics takes the next larger cell of its family, until its loads meet
-# the target or the family has no larger cell, in at most eight steps. The target is half the limit, for the gap
-# between global routing's estimate and the routed wires. The resized cells are legalized and their nets routed
-# again, as the stage does after its own repairs.
+# slack, so timing repair leaves it alone, and a driver that meets the limit on estimated wires can miss it once
+# routed. Each driver in the tree whose loads see more than OBA_SE_SLEW_TARGET ps on global routing's parasitics takes
+# the next larger cell of its family, until its loads meet the target or the family has no larger cell, in at most
+# eight steps. The target is half the limit, for the gap between global routing's estimate and the routed wires. The
+# resized cells are legalized and their nets routed again, as the stage does after its own repairs.
 
 set block [ord::get_db_block]
 set target [expr {[info exists ::env(OBA_SE_SLEW_TARGET)] ? $::env(OBA_SE_SLEW_TARGET) : 160}]
@@ -107,8 +107,8 @@ foreach driver $drivers {
       [[[$driver getInst] getMaster] getName] [expr {[llength [$net getITerms]] - 1}] $slew]
   }
 }
-if {[dict size $names]} {
-  write_guides $::env(RESULTS_DIR)/route.guide
-}
+
+source $::env(OBA_FLOW)/scripts/scan_legs.tcl
+write_guides $::env(RESULTS_DIR)/route.guide
 
 source $::env(OBA_FLOW)/scripts/supplies.tcl
