@@ -20,7 +20,7 @@
 set ::balance_parasitics -global_routing
 source $::env(OBA_FLOW)/scripts/clock_procs.tcl
 set block [ord::get_db_block]
-set leg_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set ::leg_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
 # cells and nets that balance_chain adds are numbered after the tree step's
 set ::balance_index 0
@@ -199,7 +199,7 @@ if {[llength $longest] < 3} {
 }
 set originals [leg_masters_of $longest]
 set delays {}
-foreach master $leg_masters {
+foreach master $::leg_masters {
   foreach cell $longest {
     $cell swapMaster [[ord::get_db] findMaster $master]
   }
