@@ -18,10 +18,13 @@ foreach line $lines {
   if {[string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
+  # Fields are split at white space and taken as written: an instance name keeps the backslashes of its escaped
+  # brackets, as the database holds it, which reading the line as a Tcl list would drop.
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} {
     error "eco apply: unread line in $list: $line"
   }
-  lassign $line name master_name
+  lassign $fields name master_name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco apply: no instance $name"
