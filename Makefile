@@ -35,10 +35,12 @@ ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=12
 # markers name and those of every cell within OBA_ECO_CLEAR_RADIUS um of an edited cell, retrying at most
 # OBA_ECO_ROUTE_TRIES times with the nets around a pin that the router finds no access point for (DRT-1231). The
 # router stops after its eleventh pass (iteration 10) rather than at its default of 64: in run r19 its passes 6 to 12
-# took an hour on the whole block and left the same 7 markers. The flavour kind tunes the clocks first only with
-# OBA_ECO_FLAVOUR_TUNE=1.
+# took an hour on the whole block and left the same 7 markers. The flavour kind first sets the scan legs' delay cells
+# on the extracted parasitics by flavour swaps (OBA_ECO_FLAVOUR_TUNE=legs; 1 tunes the leaves too, 0 neither): global
+# routing's estimate, on which flow/scripts/scan_legs.tcl last set them, puts clk_core's deep tree later against the
+# others than the extracted block does.
 ECO_VARS = OBA_ECO_SKEW_TARGET=70 OBA_ECO_SLEW_MARGIN=10 OBA_ECO_HOLD_MARGIN=5 OBA_ECO_SETUP_MARGIN=5 OBA_ECO_ROUTE_END_ITERATION=10 \
-	OBA_ECO_CLEAR_RADIUS=1 OBA_ECO_ROUTE_TRIES=4 OBA_ECO_FLAVOUR_TUNE=0
+	OBA_ECO_CLEAR_RADIUS=1 OBA_ECO_ROUTE_TRIES=4 OBA_ECO_FLAVOUR_TUNE=legs
 RTL_DIR ?= rtl
 BUILD ?= build/oba
 SIGNOFF_CONFIG ?= signoff/oba.toml

@@ -7,7 +7,8 @@ reader who saw only the requirements, the plan and the change added rows 18 to 2
 balance and the clock gate input repeaters by a reader who saw the requirements, the architecture, the earlier
 review, the plan and the change added rows 28 to 32. Rows 33 to 36 are defects of the delivered design (run r26),
 found against the requirements and the specification and worked through with concrete inputs; rows 37 to 40 are a
-defect of that mend and what its layout (run r28) lost against run r26, found the same way. Each row gives the
+defect of that mend and what its layout (run r28) lost against run r26, found the same way; row 41 is the clock
+figures that run r29's layout left worse than run r26's, traced on its closing database. Each row gives the
 failing case, its
 severity, the fix that the plan now carries, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg; flow runs by their record in runs/.
@@ -362,3 +363,15 @@ severity, the fix that the plan now carries, and the test or run that covers it.
        match the other netlist was not found.
      - Sign-off rtl on the synthesized netlist of commit 6a34d1c and on the final netlist of the next layout; the bench
        runs config and config2, which end captures with end words.
+   * - 41
+     - Run r29: clk_core's insertion (541.5 ps at the slow corner, 372.3 ps at the fast one), scan_clk's in shift
+       (585.7 and 384.8 ps) and shift skew at the slow corner (104.7 ps) were all worse than run r26's. Every clk_core
+       register within 19 ps of the latest sat behind the tree builder's padding (the latest register behind none at
+       522.1 and 360.1 ps), and the scan leg set on placement estimates left clk_fe's scan flops in shift at 544.2 to
+       585.7 ps at the slow corner, against clk_core's 481.0 to 558.7 ps.
+     - minor
+     - The tree step trims clk_core's padding while its latest register lies behind padding and after the latest
+       unpadded one, and splits that register's leaf where no padding can go (flow/scripts/clock_balance.tcl). After
+       global routing each scan leg is set again on global routing's parasitics, to the mix of delay cells that makes
+       scan_clk's skew over all scan flops smallest (flow/scripts/scan_legs.tcl).
+     - The own clock report on the closing database of run r30 (runs/r30_signoff.rst).

@@ -141,6 +141,25 @@ ps there. The scan legs' delay cells cannot match both corners, because the legs
 and 170.4 ps at the fast one, a ratio of 1.36, while the delay cells scale by 1.66 to 1.98. clk_core's and clk_fe's
 trees meet the skew target without a leaf balance, and delay at clk_core's leaves would shift its setup margins.
 
+Padding trim: the builder pads shallow branches with delay buffers of its own (delaybuf_*) to the latency of the
+deepest branch as its own delay model sees it, and where that model and the timer disagree a padded branch comes out
+later than every register behind no padding. On run r29's routed block every clk_core register within 19 ps of the
+latest sat behind such padding: the latest at 541.5 ps at the slow corner (372.3 ps at the fast one), the latest
+behind no padding at 522.1 ps (360.1 ps). The tree step's balancing therefore trims padding in the domains that
+OBA_PAD_TRIM_CLOCKS names (clk_core), while the latest register lies behind padding and after the latest unpadded
+one: the padding cell nearest each such register comes out where its registers stay within the domain's window;
+where the latest register has none, the cell nearest it whose removal leaves the domain's skew within
+OBA_PAD_TRIM_SKEW (70 ps) or no wider; failing both, that register's leaf is split in two, and the split is undone if
+it makes the latest register later (the new buffer loads the net above, which slows every other leaf on it).
+
+Scan legs after global routing: the tree step sets each scan leg's delay cells on placement estimates, to bring
+each domain's mean arrival in shift to clk_core's. On run r29's routed block that left clk_fe's scan flops at 544.2 to
+585.7 ps at the slow corner against clk_core's 481.0 to 558.7 ps (41 ps apart in the mean), while at the fast corner
+the two means lay 1.2 ps apart: routed wires shorten clk_core's deep tree more than clk_fe's tree and its leg. After
+global routing's repairs, flow/scripts/scan_legs.tcl sets each leg again on global routing's parasitics, from the
+number and flavours of delay cells that make scan_clk's skew over all scan flops smallest at the worse corner: a
+domain's registers need only lie within the others' span, which leaves each corner its own room.
+
 Enables of distant clock gates: the builder clones a gate to the centre of a distant group of its flops and leaves
 the clone's enable and test enable on the original gate's nets. In run r24 one clone's test enable ran 214 um from
 its driver, and its routed wire reached 0.332 ns of slew at the slow corner, beyond the 20% margin of global

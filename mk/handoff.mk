@@ -4,7 +4,7 @@
 # one is named: make handoff CLOSING=build/oba/results/asap7/oba/eco/6_final
 CLOSING ?= $(FINAL_RESULTS)/6_final
 # the run that made it, named in the generated pin list
-CLOSING_RUN ?= r26
+CLOSING_RUN ?= r30
 CLOSING_ODB ?= $(CLOSING).odb
 CLOSING_GDS ?= $(CLOSING).gds
 CLOSING_SPEF ?= $(CLOSING).spef

@@ -168,7 +168,8 @@ proc eco_clock_spread {windows functional_clocks corners offsets} {
 }
 
 # leg_edits: the kinds of scan leg edit allowed (a flavour ECO, which routes nothing, leaves out remove)
-proc eco_clock_tune {{leg_edits {slower faster remove}}} {
+# leaf_step: 0 leaves the functional domains' leaves as they are and edits only the scan legs
+proc eco_clock_tune {{leg_edits {slower faster remove}} {leaf_step 1}} {
   set block [ord::get_db_block]
   set target $::env(OBA_ECO_SKEW_TARGET)
   set functional_clocks {}
@@ -220,67 +221,69 @@ proc eco_clock_tune {{leg_edits {slower faster remove}}} {
   eco_clock_report before $registers $functional_clocks
 
   # 1. leaves of each functional domain
-  set swaps 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set windows [eco_clock_windows $registers func]
-    set edits {}
-    foreach clock $functional_clocks {
-      dict for {key by_corner} $windows {
-        if {![string match "$clock/*" $key]} {
-          continue
-        }
-        set leaf [lindex [split $key /] 1]
-        set early 0
-        dict for {corner window} $by_corner {
-          lassign $window low high
-          if {$low < [lindex [dict get $windows $clock $corner] 1] - $target} {
-            set early 1
+  if {$leaf_step} {
+    set swaps 0
+    for {set round 1} {$round <= 3} {incr round} {
+      set windows [eco_clock_windows $registers func]
+      set edits {}
+      foreach clock $functional_clocks {
+        dict for {key by_corner} $windows {
+          if {![string match "$clock/*" $key]} {
+            continue
+          }
+          set leaf [lindex [split $key /] 1]
+          set early 0
+          dict for {corner window} $by_corner {
+            lassign $window low high
+            if {$low < [lindex [dict get $windows $clock $corner] 1] - $target} {
+              set early 1
+            }
+          }
+          if {$early} {
+            lappend edits [list $clock $leaf]
           }
         }
-        if {$early} {
-          lappend edits [list $clock $leaf]
+      }
+      set done 0
+      foreach edit $edits {
+        lassign $edit clock leaf
+        set inst [$block findInst $leaf]
+        set old [[$inst getMaster] getName]
+        set new [eco_clock_flavour $old slower]
+        if {$new eq "" || ![regexp {^(BUF|ICG)} $old]} {
+          puts "eco clock: leaf $leaf ($clock, $old) is early but has no slower flavour"
+          continue
         }
-      }
-    }
-    set done 0
-    foreach edit $edits {
-      lassign $edit clock leaf
-      set inst [$block findInst $leaf]
-      set old [[$inst getMaster] getName]
-      set new [eco_clock_flavour $old slower]
-      if {$new eq "" || ![regexp {^(BUF|ICG)} $old]} {
-        puts "eco clock: leaf $leaf ($clock, $old) is early but has no slower flavour"
-        continue
-      }
-      set before [eco_clock_output_arrival $inst $clock]
-      eco_clock_swap $inst $new
-      set after [eco_clock_output_arrival $inst $clock]
-      # kept only if none of its registers becomes the domain's latest
-      set keep 1
-      dict for {corner window} [dict get $windows "$clock/$leaf"] {
-        set moved [expr {[lindex $window 1] + [dict get $after $corner] - [dict get $before $corner]}]
-        if {$moved > [lindex [dict get $windows $clock $corner] 1]} {
-          set keep 0
+        set before [eco_clock_output_arrival $inst $clock]
+        eco_clock_swap $inst $new
+        set after [eco_clock_output_arrival $inst $clock]
+        # kept only if none of its registers becomes the domain's latest
+        set keep 1
+        dict for {corner window} [dict get $windows "$clock/$leaf"] {
+          set moved [expr {[lindex $window 1] + [dict get $after $corner] - [dict get $before $corner]}]
+          if {$moved > [lindex [dict get $windows $clock $corner] 1]} {
+            set keep 0
+          }
         }
+        if {!$keep} {
+          eco_clock_swap $inst $old
+          continue
+        }
+        set shifts {}
+        dict for {corner time} $after {
+          lappend shifts [format "%s %+.1f" $corner [expr {$time - [dict get $before $corner]}]]
+        }
+        puts "eco clock: round $round, leaf $leaf ($clock) $old -> $new ([join $shifts {, }] ps)"
+        incr swaps
+        incr done
       }
-      if {!$keep} {
-        eco_clock_swap $inst $old
-        continue
+      if {!$done} {
+        break
       }
-      set shifts {}
-      dict for {corner time} $after {
-        lappend shifts [format "%s %+.1f" $corner [expr {$time - [dict get $before $corner]}]]
-      }
-      puts "eco clock: round $round, leaf $leaf ($clock) $old -> $new ([join $shifts {, }] ps)"
-      incr swaps
-      incr done
+      set registers [eco_clock_registers $functional_clocks]
     }
-    if {!$done} {
-      break
-    }
-    set registers [eco_clock_registers $functional_clocks]
+    puts "eco clock: $swaps leaf swaps"
   }
-  puts "eco clock: $swaps leaf swaps"
 
   # 2. scan legs
   set windows [eco_clock_windows $registers shift]

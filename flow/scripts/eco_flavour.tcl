@@ -5,11 +5,16 @@
 # route stage left them, and the ECO's detailed route (flow/scripts/eco_route.tcl), which sweeps the whole block on
 # this design, is not needed.
 #  - Clock tuning, with OBA_ECO_FLAVOUR_TUNE = 1: flow/scripts/eco_clock.tcl's flavour swaps on early leaf drivers
-#    and on the scan legs' delay cells, none taken out.
+#    and on the scan legs' delay cells, none taken out; with OBA_ECO_FLAVOUR_TUNE = legs, on the scan legs' delay
+#    cells alone. The legs move whole domains in shift only, and the extracted parasitics show where global
+#    routing's estimate, on which the legs were last set, left them.
 #  - Setup: for each endpoint under OBA_ECO_SETUP_MARGIN ps, the cells of its worst path (launch flop and data cells)
 #    one flavour faster, then the capture flop's clock driver one flavour slower.
 #  - Hold: for each endpoint under OBA_ECO_HOLD_MARGIN ps, the cells of its worst path (launch flop and data cells)
 #    one flavour slower, then the launch flop's clock driver one flavour slower and the capture flop's one faster.
+#  - A clock driver's swap is kept only if every register it drives stays within its domain's window of before the
+#    swaps (earliest to latest arrival, in func and, for scan flops, in shift, at both corners), so that the ECO
+#    leaves no domain's insertion later and no skew wider.
 #  - Slew: for each pin over the limit, its net's driver one flavour faster, then that driver's own driver.
 # A swap is kept only if it raises the endpoint's slack (or lowers the pin's slew), leaves no more hold shortfall
 # below the margin over the whole block than before, and leaves the worst setup slack at or above the smaller of its
@@ -140,10 +145,39 @@ proc eco_driver_of { iterm } {
   return [$driver getInst]
 }
 
+# 1 if every register that a clock driver drives lies within its domain's window of before the ECO, in func and, for
+# a scan flop, in shift, at every corner: a clock driver's swap may leave no domain's insertion later or skew wider
+proc eco_clock_within { inst } {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} $master]} {
+        continue
+      }
+      dict for {clock by_corner} [eco_clock_arrivals [eco_clock_iterm_pin $iterm]] {
+        if {![dict exists $::clock_limits $clock] || ($clock eq "scan_clk" && ![string match SDF* $master])} {
+          continue
+        }
+        dict for {corner time} $by_corner {
+          lassign [dict get $::clock_limits $clock $corner] low high
+          if {$time > $high + 0.05 || $time < $low - 0.05} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Tries one flavour step on a cell; keeps it when measure (a command that returns a figure, better when higher)
-# improves and the block's hold shortfall and worst setup hold. Returns 1 if kept.
+# improves and the block's hold shortfall and worst setup hold, and for a clock driver (within_clocks 1) when its
+# registers stay within their domains' windows. Returns 1 if kept.
 set swaps 0
-proc eco_try_swap { inst direction measure label } {
+proc eco_try_swap { inst direction measure label {within_clocks 0} } {
   set old [[$inst getMaster] getName]
   set new [eco_clock_flavour $old $direction]
   if {$new eq ""} {
@@ -157,7 +191,7 @@ proc eco_try_swap { inst direction measure label } {
   set shortfall_after [eco_hold_shortfall_sum]
   set setup_after [eco_worst_setup]
   if {$figure_after > $figure_before && $shortfall_after <= $shortfall_before + 1e-6 &&
-      $setup_after >= min($setup_before, $::setup_margin)} {
+      $setup_after >= min($setup_before, $::setup_margin) && (!$within_clocks || [eco_clock_within $inst])} {
     puts [format "eco flavour: %s: %s %s -> %s (%.2f -> %.2f; hold shortfall %.2f -> %.2f ps; worst setup %.1f ps)" \
       $label [$inst getName] $old $new $figure_before $figure_after $shortfall_before $shortfall_after $setup_after]
     incr ::swaps
@@ -172,7 +206,10 @@ proc eco_try_swap { inst direction measure label } {
 # With OBA_ECO_FLAVOUR_TUNE = 1, the clock arrivals are tuned first (flow/scripts/eco_clock.tcl), by flavour swaps
 # on early leaf drivers and on the scan legs' delay cells, none taken out; the hold repair below then mends what the
 # new arrivals change.
-if {$::env(OBA_ECO_FLAVOUR_TUNE)} {
+if {$::env(OBA_ECO_FLAVOUR_TUNE) eq "legs"} {
+  eco_clock_tune {slower faster} 0
+  eco_report "after the scan legs' tuning"
+} elseif {$::env(OBA_ECO_FLAVOUR_TUNE)} {
   eco_clock_tune {slower faster}
   eco_report "after the clock tuning"
 }
@@ -188,6 +225,18 @@ proc eco_endpoint_setup { iterm } {
 }
 set shortfall_now [eco_hold_shortfall_sum]
 set setup_now [eco_worst_setup]
+# each domain's window before the swaps, in func and in shift (scan_clk): {clock {corner {earliest latest}}}
+set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
+set clock_registers [eco_clock_registers $functional_clocks]
+set windows [dict merge [eco_clock_windows $clock_registers func] [eco_clock_windows $clock_registers shift]]
+set ::clock_limits {}
+foreach clock [list {*}$functional_clocks scan_clk] {
+  if {![dict exists $windows $clock]} {
+    error "eco flavour: no clock window for $clock"
+  }
+  dict set ::clock_limits $clock [dict get $windows $clock]
+  puts "eco flavour: $clock window [dict get $::clock_limits $clock] ps"
+}
 set tried [dict create]
 set setup_misses {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 \
@@ -237,7 +286,7 @@ foreach endpoint $setup_misses {
     }
     dict set tried $key 1
     while {[eco_endpoint_setup $endpoint] < $setup_margin &&
-           [eco_try_swap $inst $direction $measure "$label of $endpoint_name"]} {}
+           [eco_try_swap $inst $direction $measure "$label of $endpoint_name" [string match "*clock*" $label]]} {}
   }
 }
 puts [format "eco flavour: worst setup after the setup swaps %.1f ps" [eco_worst_setup]]
@@ -304,7 +353,7 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       dict set tried $key 1
-      if {[eco_try_swap $inst $direction $measure "$label of $endpoint_name"]} {
+      if {[eco_try_swap $inst $direction $measure "$label of $endpoint_name" [string match "*clock*" $label]]} {
         incr kept
       }
     }
