@@ -375,6 +375,8 @@ foreach clock $trim_clocks {
   }
   set removed 0
   set split {}
+  set kept_splits 0
+  set undone_splits 0
   for {set round 1} {$round <= 12} {incr round} {
     # each register's arrival and padding
     set entries {}
@@ -548,12 +550,15 @@ foreach clock $trim_clocks {
         $name made the latest register [balance_format $split_latest] ps; undone, and the trim ends"
       balance_update
       set registers [balance_report "trim $round undone" $controllers]
+      incr undone_splits
       break
     }
+    incr kept_splits
     puts "clock balance: $clock padding trim round $round: the latest register $name has no padding that can go; its\
       leaf [$leaf getName] split, [llength $moved] of its [llength $loads] registers onto [[lindex $cells 0] getName]"
   }
-  puts "clock balance: $clock padding trim took out $removed cells and split [dict size $split] leaves"
+  puts "clock balance: $clock padding trim took out $removed cells and split $kept_splits leaves ($undone_splits more\
+    splits undone)"
 }
 
 # far leaf sinks
