@@ -6,8 +6,8 @@ it must provide around the block, and what is still open. Ports, registers and r
 Cusimanse-OBA interface, every pin as placed is listed in Cusimanse-OBA pins as built, and every timing exception
 with its reason in Cusimanse-OBA timing exceptions.
 
-The figures below come from run r29's closing database, built by one ``make signoff`` call from an empty build
-folder with the flavour ECO of commit e1a2828 and judged by sign-off at commit d621d78 (runs/r29_signoff.rst),
+The figures below come from run r30's closing database, laid out from the clock tree step on from run r29's
+placement with the flavour ECO of commit 69f5c0c and judged by sign-off at commit de40390 (runs/r30_signoff.rst),
 unless a figure names another run. That block is **not signed off** (see `Open items`_). Every timing figure rests
 on the fakeram macros' typical-only views, with a 10% derate on them, and every power and IR figure on their Liberty
 power, so all of these are estimates.
@@ -17,7 +17,7 @@ Hand-off views
 
 ``make handoff`` builds the views into build/handoff from the closing database (by default the final stage's
 ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``; ``CLOSING=...`` names another, such as an ECO's). It took
-about 13 minutes on two threads in run r29, nearly all of it in the six timing-model sessions, and a step runs again
+about 10 minutes on two threads in run r30, nearly all of it in the six timing-model sessions, and a step runs again
 only when the content of its inputs changes. Dates are cleared from the GDS and the SPEF, so a rebuild from the same
 database is byte-equal. ``make views`` copies the LEF and the timing models into views/, where they are committed
 and where sign-off's rebuilt check compares them with a fresh build.
@@ -62,29 +62,29 @@ capture pulses are taken from them.
 Each tree starts at its controller. Capture uses the functional trees, and in shift scan_clk passes all three
 controllers, so it reaches every scan flop through the three trees. The insertion delay below is the latest
 arrival at a register, and the skew the spread between registers, measured by scripts/clock_report.tcl on the
-closing database with extracted parasitics and 5% derate (run r29). The specification allows 350 ps and 80 ps;
+closing database with extracted parasitics and 5% derate (run r30). The specification allows 350 ps and 80 ps;
 the misses are open items.
 
 ========= ================ ====================== ======================
 Clock     Modes            Slow: insertion, skew  Fast: insertion, skew
 ========= ================ ====================== ======================
-clk_core  func, capture    541.5 ps, 77.6 ps      372.3 ps, 58.1 ps
-clk_fe    func, capture    322.2 ps, 41.5 ps      220.4 ps, 42.0 ps
-clk_reg   func, capture    435.5 ps, 33.9 ps      294.4 ps, 26.3 ps
-scan_clk  shift            585.7 ps, 104.7 ps     384.8 ps, 58.1 ps
+clk_core  func, capture    528.3 ps, 65.4 ps      368.9 ps, 55.5 ps
+clk_fe    func, capture    322.3 ps, 41.5 ps      221.7 ps, 43.1 ps
+clk_reg   func, capture    447.2 ps, 41.1 ps      300.7 ps, 26.8 ps
+scan_clk  shift            553.6 ps, 73.5 ps      381.4 ps, 61.2 ps
 ========= ================ ====================== ======================
 
 The timing models carry the insertion at each clock pin as a min and a max clock tree path, without derates. These
-are the rising-edge figures of the run r29 models, and the mean arrival at the registers that the model sessions
+are the rising-edge figures of the run r30 models, and the mean arrival at the registers that the model sessions
 report:
 
 ========= ====== ===================== ===================== ======================
 Clock     Mode   Slow: min, max        Fast: min, max        Mean arrival, slow/fast
 ========= ====== ===================== ===================== ======================
-clk_core  func   390.4 ps, 582.6 ps    273.9 ps, 397.2 ps    461.3 ps, 317.6 ps
-clk_fe    func   217.6 ps, 335.0 ps    145.5 ps, 229.7 ps    261.6 ps, 176.1 ps
-clk_reg   func   349.8 ps, 397.8 ps    239.0 ps, 273.2 ps    373.7 ps, 254.6 ps
-scan_clk  shift  409.7 ps, 551.0 ps    286.9 ps, 365.3 ps    489.0 ps, 331.0 ps
+clk_core  func   389.1 ps, 582.6 ps    272.6 ps, 397.3 ps    460.0 ps, 316.3 ps
+clk_fe    func   219.0 ps, 335.1 ps    146.6 ps, 229.7 ps    262.2 ps, 176.7 ps
+clk_reg   func   355.9 ps, 409.0 ps    244.0 ps, 279.1 ps    380.0 ps, 259.7 ps
+scan_clk  shift  408.4 ps, 520.4 ps    282.3 ps, 364.4 ps    481.8 ps, 326.3 ps
 ========= ====== ===================== ===================== ======================
 
 The max figure is the latest clock pin of any register, the controllers' own flops and the SRAMs included, which is
@@ -127,24 +127,24 @@ In shift every functional port and every scan port has 2 ns of input and output 
 resets, scan_en and test_capture_sel are bounded by one scan_clk period. In func test_mode is held at 0, and in
 capture test_mode at 1 and scan_en at 0.
 
-At the clock pins, the func models of run r29 give these figures (capture's port arcs are the same, outputs at 10
+At the clock pins, the func models of run r30 give these figures (capture's port arcs are the same, outputs at 10
 fF, no derates). A negative setup time means that the data may arrive after the clock edge at the pin, and the hold
 time says how long after that edge it must stay:
 
 =============================== ============================ ============================
 Ports                           Slow                         Fast
 =============================== ============================ ============================
-fe_valid, fe_data (clk_fe)      setup -30.3 ps, hold 157.7   setup -67.6 ps, hold 125.9
-res_tready (clk_core)           setup -144.8 ps, hold 354.7  setup -121.8 ps, hold 250.6
-reg_* inputs (clk_reg)          setup -101.7 ps, hold 237.3  setup -121.7 ps, hold 187.2
-res_* outputs (clk_core)        clock to output 718 to 860   clock to output 452 to 527
-reg_ack, reg_rdata (clk_reg)    clock to output 540 to 649   clock to output 339 to 386
-scan_out (its chain's clock)    clock to output 480 to 717   clock to output 321 to 462
+fe_valid, fe_data (clk_fe)      setup -32.0 ps, hold 152.8   setup -69.1 ps, hold 128.1
+res_tready (clk_core)           setup -145.7 ps, hold 351.1  setup -126.4 ps, hold 248.4
+reg_* inputs (clk_reg)          setup -107.1 ps, hold 236.7  setup -126.3 ps, hold 189.1
+res_* outputs (clk_core)        clock to output 718 to 866   clock to output 452 to 529
+reg_ack, reg_rdata (clk_reg)    clock to output 546 to 653   clock to output 344 to 389
+scan_out (its chain's clock)    clock to output 481 to 716   clock to output 322 to 453
 =============================== ============================ ============================
 
 All figures are in ps, the worst over each group's pins and edges. In the shift models scan_in has a setup of
--185.4 ps and a hold of 394.9 ps against scan_clk at the slow corner (-130.5 and 270.4 ps fast), and scan_out a
-clock to output of 670 to 877 ps (427 to 619 ps fast).
+-182.0 ps and a hold of 365.5 ps against scan_clk at the slow corner (-110.0 and 259.0 ps fast), and scan_out a
+clock to output of 649 to 824 ps (420 to 566 ps fast).
 
 The front end has no back-pressure. The stream may be held off for any time: analysis stalls, and occupancy records
 that find no room are dropped and counted.
@@ -194,13 +194,13 @@ takes). The SoC's own drop comes on top of the block's, so the SoC must share th
 Power on the bench's workload at the typical corner is 116.4 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
 SRAM that sign-off adds to Liberty's figure; clock network 23.0 mW, registers 12.4 mW, logic 2.2 mW, leakage 2.7
 mW), an estimate for the same reason. The models give the leakage at their corner, 4.76 mW at the slow corner and
-2.53 mW at the fast one, and an area of 33,796 um2 (cells and macros; run r29).
+2.53 mW at the fast one, and an area of 33,792 um2 (cells and macros; run r30).
 
 Test
 ----
 
 test_mode is 1 in every test mode and 0 in functional operation. There are 52 scan chains, between scan_in[k] and
-scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r29):
+scan_out[k] on the east edge, each within one clock domain and at most 450 flops long (run r30):
 
 ========= ======= =========================================================== ========== ======
 Domain    Chains  Chains (k)                                                  Flops each Flops

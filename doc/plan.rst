@@ -150,7 +150,11 @@ OBA_PAD_TRIM_CLOCKS names (clk_core), while the latest register lies behind padd
 one: the padding cell nearest each such register comes out where its registers stay within the domain's window;
 where the latest register has none, the cell nearest it whose removal leaves the domain's skew within
 OBA_PAD_TRIM_SKEW (70 ps) or no wider; failing both, that register's leaf is split in two, and the split is undone if
-it makes the latest register later (the new buffer loads the net above, which slows every other leaf on it).
+it makes the latest register later (the new buffer loads the net above, which slows every other leaf on it). In run
+r30 the trim took out four cells and kept one split (a second was undone), and clk_core's insertion on the routed
+block fell from run r29's 541.5 to 528.3 ps at the slow corner and from 372.3 to 368.9 ps at the fast one, its skew
+from 77.6 to 65.4 ps. The latest register at the fast corner stays behind padding above a subtree whose own registers
+spread from near the domain's earliest to its latest, which no trim within the bound can move.
 
 Scan legs after global routing: the tree step sets each scan leg's delay cells on placement estimates, to bring
 each domain's mean arrival in shift to clk_core's. On run r29's routed block that left clk_fe's scan flops at 544.2 to
@@ -158,7 +162,12 @@ each domain's mean arrival in shift to clk_core's. On run r29's routed block tha
 the two means lay 1.2 ps apart: routed wires shorten clk_core's deep tree more than clk_fe's tree and its leg. After
 global routing's repairs, flow/scripts/scan_legs.tcl sets each leg again on global routing's parasitics, from the
 number and flavours of delay cells that make scan_clk's skew over all scan flops smallest at the worse corner: a
-domain's registers need only lie within the others' span, which leaves each corner its own room.
+domain's registers need only lie within the others' span, which leaves each corner its own room. Global routing's
+estimate still puts clk_core's deep tree about 20 ps later against the other domains than the extracted block does,
+so the flavour ECO sets the legs once more on the extracted parasitics, by flavour swaps on their delay cells alone
+(OBA_ECO_FLAVOUR_TUNE=legs), each swap the one that most narrows scan_clk's spread at the worse corner. In run r30 the
+legs came to 72.9 ps (slow) and 74.4 ps (fast) of shift skew on global routing's estimate, 94.2 ps at the worse
+corner on the ECO's extraction, and 73.5 and 61.2 ps on the closing database after nine swaps.
 
 Enables of distant clock gates: the builder clones a gate to the centre of a distant group of its flops and leaves
 the clone's enable and test enable on the original gate's nets. In run r24 one clone's test enable ran 214 um from
