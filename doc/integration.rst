@@ -44,10 +44,10 @@ the slow corner's clock-to-output times. They are written from each mode's SDC w
 arc includes the delay of an assumed driver, and the writer drops the derates, so the SoC applies its own. The
 delivered SDCs keep set_driving_cell and set_load as the block was signed off against them (a BUFx4 and 10 fF at
 every port) and end by propagating every clock. They need no sign-off helper. The timing-model sessions, which read
-each mode's constraints without set_driving_cell on run r29's closing database and its SPEF, gave in func +9.0
-ps of setup at the slow corner and +2.8 ps of hold at the fast corner (sign-off on the same database: +9.0 ps
-of setup at the slow corner and +2.8 ps of hold at the fast one). In shift they gave +19.6 ps of hold
-at the slow corner, where sign-off found +25.3 ps at the slow corner.
+each mode's constraints without set_driving_cell on run r30's closing database and its SPEF, gave in func +13.6
+ps of setup at the slow corner and +3.6 ps of hold at the fast corner (sign-off on the same database: +13.6 ps
+of setup at the slow corner and +3.6 ps of hold at the fast one). In shift they gave +35.3 ps of hold
+at the slow corner, where sign-off found +35.3 ps at the slow corner.
 ``make docs`` regenerates the pin list and the exception table from the closing database and the constraints, and
 ``make docs-check`` fails when the committed pages differ from them.
 
@@ -185,14 +185,14 @@ VSS   x = 48.637 + 50 i (i = 0 to 5), y = 11.805, 61.805, 111.805,     24
       161.805
 ===== ================================================================ ===========
 
-With these feeds the static drop of run r29 is 2.04% (14.3 mV) on VDD and 2.89% (20.3 mV) on VSS, against 3% (21 mV
+With these feeds the static drop of run r30 is 2.04% (14.3 mV) on VDD and 2.95% (20.6 mV) on VSS, against 3% (21 mV
 at the typical corner), worst on VDD at a clk_fe tree buffer near the west edge (clkbuf_3_1_0_fe_clock_regs) and on
 VSS at a clk_core tree buffer near the east edge (clkbuf_1_0__f_clktap_net_15_regs) (estimates:
 the check counts the 18 SRAMs at their Liberty power on the workload plus the 1.5 mW each that the specification
 takes). The SoC's own drop comes on top of the block's, so the SoC must share the limit between the two levels.
 
 Power on the bench's workload at the typical corner is 116.4 mW (SRAMs 78.9 mW, of which 27.0 mW is the 1.5 mW per
-SRAM that sign-off adds to Liberty's figure; clock network 23.0 mW, registers 12.4 mW, logic 2.2 mW, leakage 2.7
+SRAM that sign-off adds to Liberty's figure; clock network 22.9 mW, registers 12.4 mW, logic 2.2 mW, leakage 2.7
 mW), an estimate for the same reason. The models give the leakage at their corner, 4.76 mW at the slow corner and
 2.53 mW at the fast one, and an area of 33,792 um2 (cells and macros; run r30).
 
@@ -243,35 +243,35 @@ test_capture_sel names then opens its gate, for exactly two functional cycles, a
 rises. Only one domain is pulsed in a capture, so no path launched in one domain is captured in another, and the
 SoC's test constraints must keep the same exclusion. The pulse simulation of the three controllers (tests/pulse)
 shows exactly two pulses at the selected controller and none at the others in all 192 captures of its run, at 48
-phase offsets, with no pulse narrower than half a period (PULSE PASS, run r29). Sign-off's crossings rule does not
+phase offsets, with no pulse narrower than half a period (PULSE PASS, run r30). Sign-off's crossings rule does not
 accept a logically exclusive group without a shared clock mux, so that item stands open as a fault of the tool with
 the simulation in its place (see below).
 
 Open items
 ----------
 
-Run r29's sign-off of this database gave ``SIGNOFF OPEN oba (not signed off)``, with 29 checks passed and one open
+Run r30's sign-off of this database gave ``SIGNOFF OPEN oba (not signed off)``, with 29 checks passed and one open
 (constrained), only on a row of the pending list. Every slack item of every mode and corner passed (63 of 63), and
 the rebuilt check found the views in views/ to be this database's. Frozen, antenna and levels do not apply to this
-block. The project's own checks left clock_tree open (runs/r29_signoff.rst). The open items stand in the pending
+block. The project's own checks left clock_tree open (runs/r30_signoff.rst). The open items stand in the pending
 list with the figures below, and the SoC should plan with these figures.
 
 ============================== =========================================================================================
-Item                           Figure (run r29) and state
+Item                           Figure (run r30) and state
 ============================== =========================================================================================
-Clock insertion and skew       clk_core 541.5 ps, clk_reg 435.5 ps and scan_clk in shift 585.7 ps of insertion at the
-                               slow corner against 350 ps, and clk_core 372.3 ps and scan_clk 384.8 ps at the fast
-                               corner. Skew is 104.7 ps in shift at the slow corner against 80 ps, mostly from the scan
-                               legs' delay cells, which cannot match both corners (see `Clocks`_).
+Clock insertion                clk_core 528.3 ps, clk_reg 447.2 ps and scan_clk in shift 553.6 ps of insertion at the
+                               slow corner against 350 ps, and clk_core 368.9 ps and scan_clk 381.4 ps at the fast
+                               corner. Skew is within 80 ps in every domain and in shift at both corners (see
+                               `Clocks`_).
 Starting utilization           53.05% (31,191 um2 of synthesized cells and macros over a 58,799 um2 core) against the
                                specification's 53%, which the check holds as 52.5 to 53.0%. The block was placed and
                                routed at it with no global-route overflow and no router violation.
 Capture crossings              Sign-off's rule rejects the one logically exclusive group (tool item). It was tried again
-                               on run r29's block and still fails there. The pulse simulation stands in.
-Size                           104,940 standard cells on the routed block, about twice the planned 50,000
+                               on run r30's block and still fails there. The pulse simulation stands in.
+Size                           104,896 standard cells on the routed block, about twice the planned 50,000
 ============================== =========================================================================================
 
-Setup and hold pass in every mode and at every corner (worst setup +9.0 ps at the slow corner, worst hold +2.8 ps at
+Setup and hold pass in every mode and at every corner (worst setup +13.6 ps at the slow corner, worst hold +3.6 ps at
 the fast corner), all estimates. The README also lists these known weaknesses, which the SoC should know of:
 
 - With the DECIDE floor at its reset value of 0, a clean 4096-QAM minislot is graded order 0 about half the time, so

@@ -9,7 +9,8 @@ third, r18's after its fifth, r19's after its eleventh and r20's after its first
 r21's route was stopped in its second pass (its trial of small clock gates without buffers is in its record). r22's is
 the route stage's finished route (the router's fifth pass, as the flow asks), with its timing read by the ECO's edit session before repair (own extraction, flow constraints, worst over both corners). r11's,
 r13's and r20's timing is sign-off's (extracted, slow corner for setup, fast for hold; r13's shift hold is -15.0, r20's -12.4 on trunk nets that its extraction missed); r12's is
-the flow's after global-route repair, r15's is an OpenROAD session per corner on the global-route parasitics, r17's is the tree step's repair report and r19's and r23's global routing's repair report (r23's DRC figure is its finished route, clean after the seventh pass). r24's to r27's timing is sign-off's on their closing databases (the route stage's, clean after the seventh, fifth, seventh and seventh pass, with the flavour ECO); r25, r26 and r27 each ran as one ``make signoff`` call from an empty build folder, r25's hold figure is shift's at SS (func and capture: +5.7 at FF), and r26, the release run, has its worst hold at FF in every mode. Each
+the flow's after global-route repair, r15's is an OpenROAD session per corner on the global-route parasitics, r17's is the tree step's repair report and r19's and r23's global routing's repair report (r23's DRC figure is its finished route, clean after the seventh pass). r24's to r27's timing is sign-off's on their closing databases (the route stage's, clean after the seventh, fifth, seventh and seventh pass, with the flavour ECO); r25, r26 and r27 each ran as one ``make signoff`` call from an empty build folder, r25's hold figure is shift's at SS (func and capture: +5.7 at FF), and r26, the release run, has its worst hold at FF in every mode. r28's to r30's timing is sign-off's as well;
+r30 ran from the clock tree step on r29's placement. Each
 run has its record beside this file.
 
 ===== =================================== ============ ========== ============ ========= ========== ====== ===========
@@ -44,4 +45,5 @@ r26   Release run, scan_in hold margin    sign-off     +34.2      0            +
 r27   r26 repeated at 302be2f             sign-off     +34.2      0            +5.2      0          0      17,197
 r28   Four design mends, from empty       sign-off     +33.2      0            +7.0      0          0      17,237
 r29   Bank reuse, SE slew, clk_reg leaf   sign-off     +9.0       0            +2.8      0          0      17,280
+r30   Padding trim, scan legs retuned     sign-off     +13.6      0            +3.6      0          0      17,276
 ===== =================================== ============ ========== ============ ========= ========== ====== ===========

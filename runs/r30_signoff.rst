@@ -133,3 +133,66 @@ clk_reg's insertion is 11.7 ps later than run r29's at the slow corner and 7.7 p
 clk_reg's tree takes more than all of it: the net from wire15503 to clkbuf_0_reg_clock (about 107 um) takes 66.6 ps
 at the slow corner in this run and 52.2 ps in run r29, with the same cells at the same places, so the difference
 lies in the routed net. clk_reg's insertion misses 350 ps in every run; this change was not mended here.
+Sign-off at commit de40390
+--------------------------
+
+``signoff run signoff/oba.toml --record -j 12 --out build/signoff/final -D
+final=build/oba/results/asap7/oba/eco/6_final`` on the database after the ECO, at commit de40390 (views from that
+database), 15:39 to 16:17, beside the own checks until 15:59:
+
+.. code-block:: text
+
+   SIGNOFF OPEN oba (not signed off): 29 passed; open: constrained; not applicable: frozen, antenna, levels,
+   record
+
+Only the pending tool row of the capture crossings is open (constrained, 25 of 26 items; tried again here with
+signoff 1.6d, and it still fails). rtl passes, 6 of 6: 22,242 of 22,242 registers' next states and 1,858 of 1,858
+macro inputs proved equal to the RTL. electrical passes, 19 of 19, the scan enable tree included. gatesim passes
+24 of 24, equiv 6 of 6, crossings 19 of 19, rebuilt 7 of 7 (views of commit de40390), mutants 28 of 30 and 16 of
+20, coverage 98.3% of lines and 95.5% of branches, faults 2 of 2, drc (0 markers judged, 99,428 in the 17 rules
+that stock blocks break too), lvs, ir, power, clocks and the others.
+
+=========================== ================ ================ ================ ================
+Worst slack (ps)            SS               TT               FF               Run r29 (SS/TT/FF)
+=========================== ================ ================ ================ ================
+Setup, func and capture     +13.6            +160.3           +216.5           +9.0/+155.7/+211.7
+Hold, func and capture      +35.3            +17.3            +3.6             +40.1/+18.9/+2.8
+Setup, shift                +587.6           +685.3           +736.3           +587.1/+685.0/+736.1
+Hold, shift                 +35.3            +17.3            +3.6             +25.3/+14.3/+2.8
+=========================== ================ ================ ================ ================
+
+Other figures: clock slew 44.0 ps (run r29: 43.2), static drop 2.04% (14.3 mV) on VDD and 2.95% (20.6 mV) on VSS
+(run r29: 2.89%, 20.3 mV), power on the workload 116.4 mW (SRAMs 78.9 mW, clock network 22.9 mW, registers 12.4 mW,
+logic 2.2 mW, leakage 2.7 mW), 104,896 placed standard cells, standard-cell area 17,276 um2, 100,031 synthesized
+cells (sign-off's count), SLVT 6.8% (7,128 cells), DRC and LVS clean. The worst setup path is the one that the ECO
+mended in run r29 (u_analysis.u_attribution.distance[3] to a clock gate's enable), this time from -15.2 ps on the
+ECO's extraction to +13.6 ps by three data-path swaps. The drop on VSS is 0.05 percentage points from the 3% limit,
+at the same clk_core tree buffer as in run r29.
+
+The flavour ECO's own hold figure for scan_in[49] into u_reg_port.remote_write_data[15] stays at -3.1 ps on its
+extraction with the flow's constraints, where no flavour swap helps, as it stayed at -5.6 ps in run r29; sign-off's
+shift mode passes every hold item on the same database (worst +3.6 ps at the fast corner, on another path). Why the
+two differ on this path was not traced.
+
+Own checks
+----------
+
+``make own-checks`` on the database after the ECO, at commit de40390, 15:39 to 15:59: ``own checks: 13 passed, 1
+open, 0 failed``. clock_tree is open at the figures above; its planted fault (a clk_fe leaf made the kit's weakest)
+is caught. The floorplan check passes with its one open item (53.05% starting utilization).
+
+Picture
+-------
+
+runs/r30_routed.png is the hand-off GDS of the closing database (after the ECO) drawn by scripts/gds_picture.py with
+M3 and M4 shown (GDS layers 30 and 40, 900 pixels wide).
+
+Next
+----
+
+- clk_core's insertion at the fast corner: the latest register sits behind padding above a subtree of 391 registers
+  that spread over 51 ps at the fast corner on run r29's routed block; balancing that subtree's leaves would let
+  its padding go.
+- clk_reg's far branch: the net from wire15503 to clkbuf_0_reg_clock took 14.4 ps more than in run r29 with the same
+  cells; a non-default rule or a fixed layer for that net would hold it.
+- The starting utilization: about 28 um2 less synthesized area brings it to 53.0% in the frozen outline.
