@@ -181,6 +181,13 @@ Own checks
 open, 0 failed``. clock_tree is open at the figures above; its planted fault (a clk_fe leaf made the kit's weakest)
 is caught. The floorplan check passes with its one open item (53.05% starting utilization).
 
+CI dry run
+----------
+
+``.ci/run`` with an empty HOME in a clean clone at commit 930b573 passed (``ci: 2 passed, 0 failed``) in 20 min 52 s,
+16:17 to 16:38, with nothing else running: 52 s over the 20-minute aim (run r29's dry run: 19 min 54 s, partly
+beside that run's placement). Its early run left only the capture crossings tool row open, as before.
+
 Picture
 -------
 
